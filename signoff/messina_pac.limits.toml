@@ -82,3 +82,9 @@ output_ns = [0.0, 8.6]
 [[goal]]
 figure = "bench_sample_rate_msps"
 min = 499.2
+
+# Outline fixed at RTL freeze: die 1929.12 x 1205.82 um, from 52% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 2326000
+max = 2326200
