@@ -520,14 +520,13 @@ which that domain applies as a synchronous flush.
      - Chain A input, FIFO write side and chain B stages clear, so ``rxb_out`` is 0. The
        FIFO empties on both sides, and no stale beat is accepted. The core sets
        ``INPUT_LOST``, clears the noise floor, and if acquisition runs it abandons the
-       window and refills. Beats offered during the reset and in the first 4 ``clk_adc``
-       cycles after it ends may be dropped. Later beats are all taken.
+       window and refills. Beats offered during the reset are dropped, and the first
+       beat taken after it is given below.
    * - ``rst_core_n``
      - 4 ``clk_adc`` cycles (32.05 ns)
      - Core, registers, sequencer, search and FIFO read side clear. The FIFO write side
-       empties too and drops chain A beats until the core has left reset, and for up to
-       4 ``clk_adc`` cycles after. Register requests wait (see above). Chain B is
-       unaffected.
+       empties too and drops chain A beats until the core has left reset, as given
+       below. Register requests wait (see above). Chain B is unaffected.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles (62.5 ns)
      - The ``clk_reg`` side of the register port clears. Acquisition, events and chain B
@@ -537,9 +536,44 @@ Each minimum covers the slowest clock that the reset must clear or be seen by: t
 reset must be seen by ``clk_adc``, the ADC reset by ``clk_core``, and the register reset
 clears only ``clk_reg`` logic. Any two or all three resets may overlap.
 
+Each synchronizer has two stages, so the logic behind a reset pin first acts at the
+third rising edge of its own clock after the pin rises. We count edges from the
+release, and the first rising edge after it is edge 1. The table gives what is then
+seen at the ports. The counts are exact for a release at least 1 ns from every rising
+edge of the clock concerned. A release closer to an edge can act one edge later,
+because the synchronizer's first stage may then go metastable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Logic first acts
+     - Seen at the ports
+   * - ``rst_core_n``
+     - ``clk_core`` edge 3
+     - ``ACCEPTED`` counts from 0 again. It counts every chain A beat sampled at a
+       ``clk_adc`` edge after ``clk_core`` edge 3, and none sampled before it, provided
+       that ``clk_core`` edge is at least 1 ns from every ``clk_adc`` edge.
+   * - ``rst_adc_n``
+     - ``clk_adc`` edge 3
+     - The first chain A beat taken is the one sampled at edge 3, and every later beat
+       is taken. ``rxb_out`` is 0 after edges 1 to 3, and after edge 4 it is
+       ``rxb_in`` as sampled at edge 3.
+   * - ``rst_reg_n``
+     - ``clk_reg`` edge 3
+     - ``reg_req`` is first sampled at edge 4, provided no request from before the
+       reset is left in the core. A request raised earlier, or held through the reset,
+       is answered like one raised just after edge 3.
+
+The register port needs one edge more than its reset synchronizer because it takes no
+request until it has seen the core idle, through a synchronizer that leaves reset
+showing busy. For example, with ``rst_reg_n`` released 5 ns after a ``clk_reg`` edge
+and ``reg_req`` already high, the port samples the request at the fourth edge after
+the release and handles it from there like any other request.
+
 Receive chain B
 ---------------
 
 ``rxb_out`` is ``rxb_in`` delayed by exactly two ``clk_adc`` cycles. Both stages clear
-on ``rst_adc_n`` and stay clear for up to 3 ``clk_adc`` cycles after it ends, while the
-reset synchronizer releases.
+on ``rst_adc_n`` and start again after its release, at the edge given in the section
+"Resets".

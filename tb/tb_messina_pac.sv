@@ -1,4 +1,5 @@
 // Self-checking top-level testbench of messina_pac
+`timescale 1ns/1ps
 module tb_messina_pac;
 
   import pac_model_pkg::*;
@@ -2099,6 +2100,192 @@ module tb_messina_pac;
       report_check("S1 rst_reg_n while a CIR read waits", errors_before);
     endtask
 
+    // First active edge after each reset. Every release falls at least 1 ns from the
+    // rising edges of its clock, and edges are counted from the release.
+
+    real release_fractions [4] = '{0.2, 0.35, 0.65, 0.8};
+
+    function real phase_in(realtime moment, realtime last_rise, real period);
+      real offset;
+      offset = moment - last_rise;
+      return offset - $floor(offset / period) * period;
+    endfunction
+
+    // Chain B stays clear up to edge 3 and then passes what it sampled at edge 3, and
+    // the first chain A beat taken is the one sampled at edge 3
+    task release_adc(real fraction);
+      logic [31:0] accepted_before;
+      logic [31:0] accepted_after;
+      logic [48:0] expected;
+      realtime first_edge;
+      int taken;
+      int from_edge [1:5];
+
+      stop_traffic();
+      reg_read(ADDR_ACCEPTED, accepted_before);
+      @(posedge clk_adc);
+      #2;
+      rst_adc_n = 1'b0;
+      offer_noise(60);
+      repeat (5)
+        @(posedge clk_adc);
+      #(fraction * adc_period_ns);
+      rst_adc_n = 1'b1;
+      model.input_loss();
+
+      expected = '0;
+      for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+        @(posedge clk_adc);
+        if (edge_number == 1)
+          first_edge = $realtime;
+        #1;
+        if (edge_number < 4 && rxb_out !== '0)
+          fail($sformatf("rst_adc_n released %0.2f ns into a clk_adc cycle: rxb_out is 0x%013h after edge %0d, expected 0 up to edge 3",
+                         fraction * adc_period_ns, rxb_out, edge_number));
+        if (edge_number == 3)
+          expected = rxb_sampled_1;
+        if (edge_number == 4 && rxb_out !== expected)
+          fail($sformatf("rst_adc_n released %0.2f ns into a clk_adc cycle: rxb_out is 0x%013h after edge 4, expected rxb_in of edge 3, 0x%013h",
+                         fraction * adc_period_ns, rxb_out, expected));
+      end
+
+      wait_traffic_done();
+      reg_read(ADDR_ACCEPTED, accepted_after);
+      model.accepted = accepted_after;
+      taken = int'(accepted_after - accepted_before);
+      for (int edge_number = 1; edge_number <= 5; edge_number++)
+        from_edge[edge_number] = count_samples_after(first_edge + (real'(edge_number) - 1.5) * adc_period_ns);
+      if (from_edge[2] <= from_edge[3] || from_edge[3] <= from_edge[4])
+        fail("chain A was not offered a beat at every clk_adc edge after rst_adc_n");
+      if (taken != from_edge[3])
+        fail($sformatf("rst_adc_n released %0.2f ns into a clk_adc cycle: %0d beats taken, expected %0d from edge 3 (%0d from edge 1, %0d from edge 2, %0d from edge 4)",
+                       fraction * adc_period_ns, taken, from_edge[3], from_edge[1], from_edge[2], from_edge[4]));
+      clear_flags();
+    endtask
+
+    // The core leaves reset at clk_core edge 3, and chain A beats sampled after that edge
+    // are all taken. The release is placed so that this edge is at least 1 ns from every
+    // clk_adc edge, which puts a clk_adc edge between it and each of its neighbours.
+    task release_core(real fraction);
+      logic [31:0] accepted;
+      realtime third_edge;
+      real adc_phase;
+      int from_edge [1:5];
+
+      stop_traffic();
+      @(posedge clk_core);
+      #2;
+      rst_core_n = 1'b0;
+      model.core_reset();
+      offer_noise(80);
+      repeat (5)
+        @(posedge clk_core);
+      do begin
+        @(posedge clk_core);
+        third_edge = $realtime + 3.0 * core_period_ns;
+        adc_phase = phase_in(third_edge, last_adc_rise, adc_period_ns);
+      end while (adc_phase < 1.0 || adc_phase > adc_period_ns - 1.0);
+      #(fraction * core_period_ns);
+      rst_core_n = 1'b1;
+
+      wait_traffic_done();
+      reg_read(ADDR_ACCEPTED, accepted);
+      model.accepted = accepted;
+      for (int edge_number = 1; edge_number <= 5; edge_number++)
+        from_edge[edge_number] = count_samples_after(third_edge + real'(edge_number - 3) * core_period_ns);
+      if (from_edge[2] <= from_edge[3] || from_edge[3] <= from_edge[4])
+        fail("no clk_adc beat between clk_core edges 2, 3 and 4 after rst_core_n");
+      if (int'(accepted) != from_edge[3])
+        fail($sformatf("rst_core_n released %0.2f ns into a clk_core cycle: ACCEPTED is %0d, expected %0d after edge 3 (%0d after edge 1, %0d after edge 2, %0d after edge 4)",
+                       fraction * core_period_ns, accepted, from_edge[3], from_edge[1], from_edge[2], from_edge[4]));
+      expect_model(ADDR_STATUS, "status after rst_core_n");
+    endtask
+
+    // Hold clk_reg at three clk_core periods, with its rising edges at least 2 ns from
+    // those of clk_core. Every request then crosses in the same number of clk_reg edges,
+    // so a request taken one edge late or early is seen as such.
+    real free_reg_period_ns;
+
+    task lock_reg_clock();
+      realtime first_rise;
+      free_reg_period_ns = reg_period_ns;
+      forever begin
+        @(posedge clk_reg);
+        first_rise = $realtime + reg_period_ns / 2.0 + 1.5 * core_period_ns;
+        if (phase_in(first_rise, last_core_rise, core_period_ns) >= 2.0
+            && phase_in(first_rise, last_core_rise, core_period_ns) <= core_period_ns - 2.0)
+          break;
+      end
+      // The driver has already scheduled its fall at the old half period
+      #1;
+      reg_period_ns = 3.0 * core_period_ns;
+      repeat (2)
+        @(posedge clk_reg);
+    endtask
+
+    task free_reg_clock();
+      @(posedge clk_reg);
+      #1;
+      reg_period_ns = free_reg_period_ns;
+      repeat (2)
+        @(posedge clk_reg);
+    endtask
+
+    // A request held from the release is answered three clk_reg edges later than an
+    // ordinary one, that is, it is taken at edge 4
+    task release_reg(real fraction, int ordinary_edges);
+      logic [31:0] value;
+      repeat (4)
+        @(posedge clk_reg);
+      #2;
+      rst_reg_n = 1'b0;
+      repeat (4)
+        @(posedge clk_reg);
+      #(fraction * reg_period_ns);
+      rst_reg_n = 1'b1;
+      reg_read(ADDR_THR_SCALE, value, 1'b1);
+      compare_read(ADDR_THR_SCALE, value, model.host_read(ADDR_THR_SCALE), "read held from the rst_reg_n release", '1);
+      if (port_edges != ordinary_edges + 3)
+        fail($sformatf("rst_reg_n released %0.2f ns into a clk_reg cycle: the request held from the release took %0d edges, an ordinary one %0d, so it was taken at edge %0d, expected 4",
+                       fraction * reg_period_ns, port_edges, ordinary_edges, port_edges - ordinary_edges + 1));
+    endtask
+
+    task test_release_edges();
+      int errors_before;
+      int ordinary_edges;
+      int fastest_before;
+      logic [31:0] value;
+
+      feed_model = 1'b0;
+      errors_before = error_count;
+      foreach (release_fractions[k])
+        release_adc(release_fractions[k]);
+      expect_model(ADDR_STATUS, "flags after the rst_adc_n releases", 32'h0000_FFFF);
+      report_check("rst_adc_n release: chain A from clk_adc edge 3, chain B from edge 4", errors_before);
+
+      errors_before = error_count;
+      foreach (release_fractions[k])
+        release_core(release_fractions[k]);
+      report_check("rst_core_n release: core from clk_core edge 3", errors_before);
+
+      errors_before = error_count;
+      fastest_before = fastest_edges;
+      lock_reg_clock();
+      reg_read(ADDR_THR_SCALE, value);
+      ordinary_edges = port_edges;
+      reg_read(ADDR_THR_SCALE, value);
+      if (port_edges != ordinary_edges)
+        fail($sformatf("ordinary requests take %0d and %0d clk_reg edges with clk_reg locked to clk_core",
+                       ordinary_edges, port_edges));
+      foreach (release_fractions[k])
+        release_reg(release_fractions[k], ordinary_edges);
+      free_reg_clock();
+      fastest_edges = fastest_before;
+      $display("with clk_reg locked to clk_core: ordinary request %0d clk_reg edges, request held from the rst_reg_n release %0d",
+               ordinary_edges, port_edges);
+      report_check("rst_reg_n release: request taken at clk_reg edge 4", errors_before);
+    endtask
+
     // Chain B and the FIFO overrun
 
     task test_chain_b_overrun();
@@ -2242,6 +2429,7 @@ module tb_messina_pac;
       "resets": begin
         tests.test_resets_fifo();
         tests.test_resets_port();
+        tests.test_release_edges();
       end
       "chain_b_overrun": tests.test_chain_b_overrun();
       default: fail($sformatf("unknown test %s", test_name));
