@@ -48,5 +48,5 @@ SCAN_SIMULATE = $(CHECK_SIM) --top scan_shift_tb -I $(SCAN_SIM_DIR) tests/scan/s
 xcheck_simulate = $(CHECK_SIM) --top xcheck_tb tests/xcheck/xcheck_tb.sv $(1) +label=$(2)
 
 # Layout hooks with the layout tool's own commands
-LAYOUT_HOOK_FILES := tools/hooks/route_trunks.tcl
-LAYOUT_HOOKS = ROUTE_HOOK=$(abspath tools/hooks/route_trunks.tcl)
+LAYOUT_HOOK_FILES := tools/hooks/route_trunks.tcl tools/hooks/cts_tree.tcl
+LAYOUT_HOOKS = ROUTE_HOOK=$(abspath tools/hooks/route_trunks.tcl) CTS_HOOK=$(abspath tools/hooks/cts_tree.tcl)
