@@ -46,26 +46,11 @@ set_output_delay -max 8.6 {*}[at_mean_arrival clk_reg] $reg_outputs
 set_output_delay -min 0.0 {*}[at_mean_arrival clk_reg] $reg_outputs
 
 # Scan data
-# Every chain is timed against clk_core. A chain that starts or ends in
-# another domain is covered by the crossing bounds below.
+# Every chain starts and ends on a clk_core flop, so its ports are timed against clk_core.
 set_input_delay -max 2.0 {*}[at_mean_arrival clk_core] [get_ports {scan_in[*]}]
 set_input_delay -min 0.0 {*}[at_mean_arrival clk_core] [get_ports {scan_in[*]}]
 set_output_delay -max 2.0 {*}[at_mean_arrival clk_core] [get_ports {scan_out[*]}]
 set_output_delay -min 0.0 {*}[at_mean_arrival clk_core] [get_ports {scan_out[*]}]
-
-# Clock domain crossings
-# The three clocks are asynchronous. Each crossing goes through a synchronizer
-# or is held stable behind one (FIFO words, request and reply words), so it
-# gets no hold check. Its data path is bounded to one clk_core period to keep
-# the bits of a Gray pointer or a held word within one capture cycle.
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 7.142 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # Resets
 # The reset pins assert asynchronously and are released through a synchronizer

@@ -5,6 +5,7 @@ create_clock -name clk_adc -period 8.012 [get_ports clk_adc]
 create_clock -name clk_reg -period 15.625 [get_ports clk_reg]
 
 source constraints/common.sdc
+source constraints/crossings.sdc
 
 # Scan controls
 # The controls are timed here, not held, so that placement buffers their trees

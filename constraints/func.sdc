@@ -9,3 +9,4 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 source constraints/common.sdc
+source constraints/crossings.sdc

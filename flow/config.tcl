@@ -15,6 +15,7 @@ set project_dir [file dirname $flow_dir]
 set flow_build [file normalize [env_or FLOW_BUILD $project_dir/build/$design]]
 set report_dir $flow_build/reports
 set sdc_file [file normalize [env_or SDC_FILE $project_dir/constraints/func.sdc]]
+set shift_sdc_file [file normalize [env_or SHIFT_SDC_FILE $project_dir/constraints/shift.sdc]]
 set thread_count [env_or THREADS 4]
 file mkdir $report_dir
 
@@ -94,10 +95,14 @@ set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_8
 set cts_leaf_fanout 8
 set cts_max_skew 0.15
+
+# SRAM clock lead, balancing the accumulate path into the macros against the read path out
+set sram_clock_lead -0.15
 set setup_margin 0.0
 
-# Hold repair keeps 0.1 ns in hand, which the SRAM inputs need at the fast corner
-set hold_margin 0.10
+# Hold repair keeps 0.15 ns in hand, because at the SRAM inputs the fast corner reads up to
+# 0.065 ns tighter after extraction than the repair estimates
+set hold_margin 0.15
 
 # Routing
 set grt_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

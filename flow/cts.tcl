@@ -10,9 +10,17 @@ set_placement_padding -masters $yield_padded_masters -left $yield_padding_sites 
 estimate_parasitics -placement
 
 # Trees
-# Leaves drive at most eight sinks, because the library limits fanout to 8.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_size $cts_leaf_fanout -max_skew $cts_max_skew -apply_ndr none
+# Leaves drive at most eight sinks, because the library limits fanout to 8. The macros'
+# clock pins lead the flops by sram_clock_lead: the read path out of a macro and the hold
+# at its inputs both gain from an early macro clock, and the accumulate path into the write
+# pins has the margin to give. The make flow names a hook that builds this lead as skew;
+# without it the tree is balanced.
+if {[info exists env(CTS_HOOK)] && $env(CTS_HOOK) ne ""} {
+  source $env(CTS_HOOK)
+} else {
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_leaf_fanout -max_skew $cts_max_skew -apply_ndr none
+}
 
 # Trunk rule
 # A trunk is any clock net that reaches no register or macro clock pin.
@@ -61,5 +69,18 @@ estimate_parasitics -placement
 report_slack_by_clock 5_cts
 report_clock_skew
 report_design_area
+
+# Shift hold
+# In shift the three clocks are one test clock, so the lockup hops and the scan ports have
+# hold checks that the functional constraints leave out. The shift constraints replace the
+# functional ones for the rest of the session.
+read_sdc -mode shift $shift_sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_slack_by_clock 5_cts_shift
 
 save_stage 5_cts

@@ -46,6 +46,16 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
+report_slack_by_clock 6_route_global
+
+# Shift hold on global routes
+# As after the tree, the shift constraints replace the functional ones from here on.
+read_sdc -mode shift $shift_sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $report_dir/6_route_congestion_incremental.rpt
 
@@ -105,7 +115,7 @@ if {$violations > 0} {
 }
 
 estimate_parasitics -global_routing
-report_slack_by_clock 6_route
+report_slack_by_clock 6_route_shift
 report_design_area
 
 if {$errors > 0} {

@@ -181,6 +181,20 @@ proc remove_driver {net} {
   }
 }
 
+# A segment's path with a flop that is no synchronizer's first stage moved to its end
+proc end_off_sync_first {path domain chain} {
+  for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
+    if {![is_sync_first [lindex $path $index] $domain]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    scan_fail "chain $chain: every $domain flop of the chain is a synchronizer's first stage"
+  }
+  set tail [lindex $path $index]
+  return [concat [lreplace $path $index $index] [list $tail]]
+}
+
 proc stitch_scan_chains {chain_count latch_master report} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -219,33 +233,49 @@ proc stitch_scan_chains {chain_count latch_master report} {
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
     set members [lmap item [lrange $sorted $first $last] {lindex $item 0}]
 
-    # Domain segments, largest first
-    # A chain must not end on a synchronizer's first stage, so such a flop never goes last.
+    # Domain segments
+    # Every chain starts and ends on a clk_core flop, so the scan ports are timed against
+    # clk_core in every mode. The other domains' segments go into the clk_core path where
+    # it passes nearest to them. A flop that hands the chain to another domain or to
+    # scan_out must not be a synchronizer's first stage, whose output may feed nothing else.
     set segments {}
     foreach inst $members {
       dict lappend segments [dict get $domain_of $inst] $inst
     }
-    set domains [lsort -command {apply {{a b} {
-      upvar segments segments
-      expr {[llength [dict get $segments $b]] - [llength [dict get $segments $a]]}
-    }}} [dict keys $segments]]
-    set order {}
-    foreach domain $domains {
-      set path [u_path [dict get $segments $domain]]
-      if {$domain eq [lindex $domains end]} {
-        for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
-          if {![is_sync_first [lindex $path $index] $domain]} {
-            break
-          }
-        }
-        if {$index < 0} {
-          scan_fail "chain $chain: every flop of its last segment ($domain) is a synchronizer's first stage"
-        }
-        set tail [lindex $path $index]
-        set path [concat [lreplace $path $index $index] [list $tail]]
-      }
-      lappend order {*}$path
+    if {![dict exists $segments clk_core] || [llength [dict get $segments clk_core]] < 2} {
+      scan_fail "chain $chain has fewer than two clk_core flops"
     }
+    set core_path [end_off_sync_first [u_path [dict get $segments clk_core]] clk_core $chain]
+
+    set others {}
+    foreach domain [lsort [dict keys $segments]] {
+      if {$domain ne "clk_core"} {
+        lappend others {*}[end_off_sync_first [u_path [dict get $segments $domain]] $domain $chain]
+      }
+    }
+    set split ""
+    if {[llength $others] > 0} {
+      lassign [centre [lindex $others 0]] x0 y0
+      set best ""
+      for {set index 0} {$index < [llength $core_path] - 1} {incr index} {
+        if {[is_sync_first [lindex $core_path $index] clk_core]} {
+          continue
+        }
+        lassign [centre [lindex $core_path $index]] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set split $index
+        }
+      }
+      if {$split eq ""} {
+        scan_fail "chain $chain: no clk_core flop to hand the chain to another domain"
+      }
+      set order [concat [lrange $core_path 0 $split] $others [lrange $core_path [expr {$split + 1}] end]]
+    } else {
+      set order $core_path
+    }
+    set domains [concat clk_core [lsort [lsearch -all -inline -not [dict keys $segments] clk_core]]]
 
     # Chain wiring and lockup latches
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
