@@ -14,6 +14,8 @@ FLOW_DIR ?= flow
 THREADS ?= 8
 SAMPLE_W ?=
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# A recorded release run: make signoff SIGNOFF_ARGS='--record --release'
+SIGNOFF_ARGS ?=
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
@@ -24,11 +26,11 @@ BENCH_ARGS ?= +test=workload
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FLOW := constraints/flow.sdc
-SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_FLOW) constraints/common.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_FLOW) constraints/common.sdc constraints/crossings.sdc
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report \
+.PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures \
         floorplan-check bench ci signoff sim clean FORCE
 
 all: finish
@@ -44,7 +46,7 @@ $(1): $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call stamp_rule,$(SYNTH_DIR)/synth.sha,design.json $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) constraints/common.sdc,$(SAMPLE_W) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(SYNTH_DIR)/synth.sha,design.json $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) constraints/common.sdc constraints/crossings.sdc,$(SAMPLE_W) $(TOOL_VERSIONS)))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -103,7 +105,8 @@ VIEW_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.lef $(foreach corner,$(VIEW_CORN
 $(HANDOFF)/$(DESIGN).gds: $(STAMPS)/views.sha | $(LOGS)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	python3 scripts/flatten_sdc.py $(SDC_FUNC) > $(HANDOFF)/$(DESIGN).sdc
+	python3 scripts/flatten_sdc.py $(SDC_FUNC) > $(HANDOFF)/$(DESIGN)_func.sdc
+	python3 scripts/flatten_sdc.py $(SDC_SHIFT) > $(HANDOFF)/$(DESIGN)_shift.sdc
 	python3 scripts/flatten_sdc.py --no-drivers $(SDC_FUNC) > $(BUILD)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_BUILD=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(BUILD)/views.sdc HANDOFF=$(HANDOFF) VIEW_CORNER=$$corner \
@@ -119,6 +122,13 @@ $(HANDOFF)/$(DESIGN).gds: $(STAMPS)/views.sha | $(LOGS)
 
 views: $(HANDOFF)/$(DESIGN).gds
 	@ls $(HANDOFF)
+
+# Pictures and the pin table of the documents, from the final layout and its abstract.
+# Their outputs are committed.
+doc-figures: $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/final/final.png doc/images/layout.png
+	python3 scripts/placement_picture.py $(BUILD)/final/final.def doc/images/placement.png
+	python3 scripts/pin_table.py $(HANDOFF)/$(DESIGN).lef doc/pin_table.rst
 
 # Checks on the placed design
 $(eval $(call stamp_rule,$(STAMPS)/place_check.sha,scripts/check_place.tcl $(FLOW_COMMON) $(SDC_ALL) $(BUILD)/4_place.odb,$(TOOL_VERSIONS)))
@@ -163,7 +173,15 @@ yield-probe: $(FINAL) | $(LOGS)
 
 # Clock insertion delay, skew and utilization of the final layout, from the slow SPEF
 clock-report: $(HANDOFF)/$(DESIGN).gds
-	FLOW_BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/clock_report.tcl
+	for corner in slow fast; do \
+	  FLOW_BUILD=$(BUILD) CLOCK_CORNER=$$corner QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/clock_report.tcl || exit 1; \
+	done
+
+# Shift-mode slack of the scan ports and lockup hops, at the slow and fast corners
+scan-timing: $(HANDOFF)/$(DESIGN).gds
+	for corner in slow fast; do \
+	  FLOW_BUILD=$(BUILD) SCAN_CORNER=$$corner QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/scan_timing.tcl || exit 1; \
+	done
 
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early
@@ -201,9 +219,10 @@ ci: bench place place-check equivalence early floorplan-check
 # and layout, so that every failure of one run is seen.
 signoff: finish views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory yield-report || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-timing || status=1; \
 	$(MAKE) --no-print-directory scan-sim xcheck GATE_NETLIST=$(BUILD)/final/final.v || status=1; \
 	exit $$status
 

@@ -60,8 +60,8 @@ selected by ``+test=NAME``.
        read in single mode or after a STOP.
      - Bench run ``windows``, check R4
    * - R5
-     - At ``SAMPLE_W`` = 3 the 52% outline is 1,806 µm wide, while the macro
-       strip as first drawn needed 1,830 to 1,870 µm.
+     - The macro strip as first drawn needed a core 1,830 to 1,870 µm wide. The
+       outline frozen at ``SAMPLE_W`` = 3 has a core 1,927.20 µm wide.
      - high
      - Outer macro columns flush with the core's edges and gaps of at least
        40 µm, so the strip needs 1,800 µm. Below 0.59 mm² of cells the macros

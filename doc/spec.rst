@@ -455,7 +455,10 @@ The three clocks are asynchronous to each other.
 
 There are two modes, and the constraints, limits and sign-off configuration use
 their names. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift``
-both are 1 and all three clocks run at 25 MHz under the same names. Setup is
+both are 1 and all three clocks run at 25 MHz under the same names, with the
+same waveform, because the chip drives them from one test clock. The crossing
+bounds of ``func`` do not apply in ``shift``, where every flop takes its scan
+input, and the lockup hops and scan ports get full setup and hold checks. Setup is
 timed at the slow corner (1.08 V, 125 °C) and hold at the slow and fast corners,
 with derates of 5% early and late on cells and nets.
 
@@ -628,8 +631,9 @@ Macro strip
    clock trunk on Metal4. Placement blockages keep the mouths of the gaps
    free. The core must
    therefore be at least 1,800 µm wide, which holds while the cells as placed
-   take at least 0.59 mm². At ``SAMPLE_W`` = 3 (about 0.60 mm²) the outline is
-   1,806 µm wide and still fits.
+   take at least 0.59 mm². The outline frozen at ``SAMPLE_W`` = 3 has a core
+   1,927.20 µm wide (die 1,929.12 x 1,205.82 µm), so the strip fits with room to
+   spare.
 
 Narrow fallback
    If the chosen ``SAMPLE_W`` gives fewer cells, the macros go in two columns of
@@ -696,14 +700,23 @@ metal spacing (0.24 µm) on both sides, which leaves 1.68 - 0.20 - 2 x 0.24 =
 multiple of 1.68 µm. The reserved tracks carry a routing obstruction over the
 whole block.
 
-The rails are 3.78 µm apart, which is nine Metal5 tracks. With the rows on the
-track grid, each rail moves one track further through the four-track pattern,
-and every fourth rail (every 15.12 µm) lies exactly under a reserved track. A
-via stack straight up from such a rail would put a Metal5 pad on the reserved
-track. Each rail therefore reaches the grid through short north-south Metal4
-pieces in its via stack. Via1 to Via3 lift the rail to Metal4, the piece runs to
-the nearest strap, and Via4 lands inside the strap. No pad sits on a reserved
-track.
+The rails join the grid where they cross a TopMetal1 strap of their own net,
+every 80.64 µm along each rail. Each crossing carries a via stack from Metal1 to
+TopMetal1, with a Metal5 pad (0.70 x 0.62 µm) under the TopVia1 cut. The rails
+are 3.78 µm apart, which is nine Metal5 tracks, so each rail moves one track
+further through the four-track pattern. A pad straight above a rail clears the
+reserved tracks (0.24 µm to each) only where the rail lies midway between two of
+them, which is one rail in four. At the other rails the stack takes a short
+north-south Metal4 piece in its via stack. Via1 to Via3 lift the rail to Metal4,
+the piece runs 0.42 to 1.68 µm to the nearest place midway between reserved
+tracks that is clear of the other net's Metal5 straps, and Via4 and TopVia1
+stand there. Run r09 built 1,456 straight stacks and 4,375 stepped ones.
+
+A few short rails in the gaps between macro columns cross no TopMetal1 strap of
+their net. Each of these (121 in run r09) gets one stack at its middle, whose
+Metal4 piece runs to the nearest Metal5 strap of its net (at most 14.7 µm) and
+lands in it with Via4. There is no other Metal4 in the grid, so Metal4 is left
+to signals and clock trunks. No pad sits on a reserved track.
 
 The static IR drop limit is 3% on each rail, with the TopMetal1 pins as the
 sources.
@@ -741,6 +754,18 @@ clk_reg
    Stays around the register file at the north centre.
 
 Port budgets count from the mean clock arrival at the port registers.
+
+SRAM clock lead
+   The macros' clock pins are clocked ahead of the clk_core flops. Two paths
+   bound the macros. The read path runs from a macro's read data to the bank's
+   registered read data, and the accumulate path ends at the write pins. In run
+   r08, with the macros close to the flops' mean arrival, the read path had
+   +1.07 ns at the slow corner and the accumulate path +1.44 ns. Hold at the
+   macro inputs set the block's hold margin at the fast corner (+0.056 ns). An
+   early macro clock gives the read path time and the inputs hold margin, and
+   takes time from the accumulate path, so the tree builds a lead of 0.15 ns
+   into the macro clock pins as skew (``sram_clock_lead`` in the flow settings).
+   The figures of each run are in the clock report (``make clock-report``).
 
 Yield rules
 -----------
@@ -793,15 +818,21 @@ reaches its ``scan_out`` through an AND with ``scan_mode``, so the port stays lo
 in functional mode, as in the RTL. At 3 bits there are 7,098 flops, so the
 chains hold 887 or 888 each.
 
-- A chain that crosses clock domains gets a lockup latch
-  (``sg13g2_dllrq_1``).
-- No chain ends on a synchronizer's first stage, because the long route to
-  ``scan_out`` would load the flop that must resolve metastability.
+- Every chain starts and ends on a clk_core flop, so the scan ports are timed
+  against clk_core. The flops of another domain in the chain form one segment,
+  placed where the clk_core path passes nearest to them, with a lockup latch
+  (``sg13g2_dllrq_1``) at each change of domain. In run r09 five chains cross a
+  domain, with two latches each.
+- No chain leaves a synchronizer's first stage for ``scan_out`` or for another
+  domain, because that route would load the flop that must resolve
+  metastability.
 - Chain B's flops join the chains.
 - The clock gates' test enable is ``scan_en``.
 
-The chains are timed with the three clocks in phase in shift, which means that
-one test clock drives all three.
+In shift the three clocks are timed as one test clock. The layout flow repairs
+hold in ``shift`` too, after the tree and on the global routes, and
+``make scan-timing`` reports the setup and hold slack of every scan port and
+lockup hop at the slow and fast corners.
 
 A shift simulation runs patterns through all eight chains on the final netlist.
 

@@ -2,7 +2,7 @@ r05: full sign-off passes
 =========================
 
 With the four fixes of r04, the layout built from commit 48d1562 (build folder
-``build/lead_full``) passed every check of the sign-off command:
+``build/r05``) passed every check of the sign-off command:
 
 .. code-block:: text
 
