@@ -95,7 +95,7 @@ finish: $(FINAL)
 
 # Hand-off views
 HANDOFF := $(BUILD)/handoff
-$(eval $(call stamp_rule,$(STAMPS)/views.sha,$(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/flatten_sdc.py scripts/check_abstract.tcl signoff/$(DESIGN).limits.toml $(FINAL),$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(STAMPS)/views.sha,$(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/flatten_sdc.py scripts/check_abstract.tcl scripts/check_views.tcl signoff/$(DESIGN).limits.toml $(FINAL),$(TOOL_VERSIONS)))
 
 # Each corner's timing view is written in a session of its own, so that no
 # other corner's delays leak into it.
@@ -117,6 +117,8 @@ $(HANDOFF)/$(DESIGN).gds: $(STAMPS)/views.sha | $(LOGS)
 	@$(call written,$(VIEW_FILES))
 	ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef ABSTRACT_NETLIST=$(HANDOFF)/$(DESIGN).v \
 	  $(call layout_run,check_abstract,scripts/check_abstract.tcl)
+	FLOW_BUILD=$(BUILD) HANDOFF=$(HANDOFF) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) scripts/check_views.tcl
+	cp $(BUILD)/reports/view_check.rpt $(HANDOFF)/$(DESIGN)_view_check.rpt
 	$(MAKE) --no-print-directory yield-report
 	cp $(BUILD)/reports/yield_rules.rpt $(HANDOFF)/$(DESIGN)_yield_rules.rpt
 
