@@ -83,6 +83,16 @@ without the 460,164 µm² of the eight macros.
      - 0
      - 0
      - 809,594
+   * - `r09 <r09_shift_clock_grid.rst>`_
+     - 9e097ec
+     - sign-off PASS with one test clock in shift and a grid without Metal4
+       stripes, from a fresh clone; own checks pass
+     - 1.196
+     - 0
+     - 0.108
+     - 0
+     - 0
+     - 826,751
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
