@@ -11,56 +11,68 @@ Outline and pins
 
 The block is a rectangle 1.6 times as wide, west to east, as it is tall. The
 outline was fixed at RTL freeze at 1929.12 x 1205.82 µm (2.326 mm²), with the
-core at 1927.20 x 1198.26 µm inside it. The pin positions come from the layout
-and are found in the hand-off views that the Makefile builds, where the LEF
-abstract gives the outline, the pins and the obstructions.
+core at 1927.20 x 1198.26 µm inside it. Chain A and chain B enter on the west
+edge on Metal3, the event port and chain B leave on the east edge on Metal3,
+and the register port, clocks, resets and scan sit on the north edge on
+Metal4. The eight SRAM macros lie along the south edge inside the block, so the
+south edge has no pins. The table below is generated from the hand-off abstract
+(``make doc-figures``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 56 30
-
-   * - Edge
-     - Pins
-     - Layer
-   * - West
-     - Chain A (``rxa_valid``, ``rxa_i``, ``rxa_q``) and ``rxb_in``
-     - Metal3
-   * - East
-     - ``rxb_out``, ``evt_valid``, ``evt_data``
-     - Metal3
-   * - North
-     - Register port, clocks, resets, scan
-     - Metal2 or Metal4
-   * - Top
-     - ``VDD`` and ``VSS``
-     - TopMetal1 straps
-
-The eight SRAM macros sit along the south edge inside the block, so the south
-edge has no pins.
+.. include:: pin_table.rst
 
 Layers and routes across the block
 ----------------------------------
 
-The block routes signals on Metal1 to Metal5 and its power grid on Metal5 and
-TopMetal1. TopMetal2 is left free for the chip over the whole block.
+The block routes signals on Metal1 to Metal5, and its power grid on Metal5 and
+TopMetal1, reached from the Metal1 rails through via stacks. TopMetal2 is left
+free for the chip over the whole block, and the abstract carries nothing on it.
 
-Every fourth Metal5 track (a 1.68 µm repeat on the 0.42 µm track pitch) is
-reserved for the chip's analog control and test routes, which cross the block
-from east to west. The block draws nothing on these tracks, and the abstract
-leaves them open while it obstructs the rest of Metal5. The chip must place the
-block so that its Metal5 track grid lies on the chip's grid, or the open tracks
-will fall between the chip's tracks.
+Every fourth Metal5 track is reserved for the chip's analog control and test
+routes, which cross the block from east to west. In die coordinates the
+reserved tracks lie at y = 0.00 + k x 1.68 µm (k = 0 to 717), each 0.20 µm
+wide, 718 tracks in all. The block draws nothing on these tracks and keeps the
+wide-metal spacing (0.24 µm) from them with its grid straps. The abstract
+obstructs the rest of Metal5 shape by shape and leaves the reserved tracks open
+(abstract check, run r09: 0 of 718 tracks covered or crowded). A chip route on
+a reserved track must keep the kit's Metal5 width and spacing and must stay on
+the track across the whole block, since the tracks on either side are the
+block's. The chip must place the block on its own 0.42 µm Metal5 track grid, or
+the open tracks will fall between the chip's tracks. Metal1 to Metal4 are
+obstructed over the whole block except at the pins. On TopMetal1 the abstract
+holds only the supply pins, and the chip must keep its own TopMetal1 clear of
+the block apart from joining those pins.
+
+Metal fill
+----------
+
+The block carries no metal fill and no density rules were run on it. Its
+Metal5 straps, the grid's via pads and the routing give some density on every
+layer, but the kit's density windows must be checked on the chip's merged GDS.
+The chip may fill over the block on Metal1 to TopMetal2 as part of its own fill
+step, with the block's GDS merged in, provided that the fill keeps the kit's
+spacing to the block's shapes and leaves the reserved Metal5 tracks empty
+unless a chip route uses them. Fill on the reserved tracks would block the
+chip's own routes, and fill between the block's Metal5 straps and the reserved
+tracks would break the wide-metal spacing that the straps rely on.
 
 Supplies and IR drop
 --------------------
 
-The supply pins are the block's TopMetal1 straps, which run north to south. The
-macros' array supply is joined to ``VDD`` inside the block.
+The supply pins are the block's TopMetal1 straps, which run north to south over
+the full height of the core, 24 for each net. Each strap is 3.20 µm wide, and
+the straps of one net repeat every 80.64 µm, so the two nets alternate every
+40.32 µm. The first ``VSS`` strap starts at x = 21.12 µm and the first ``VDD``
+strap at x = 61.44 µm (the pin table gives each). The chip joins them from
+TopMetal2 with its own straps and vias. The macros' array supply is joined to
+``VDD`` inside the block.
 
-The static IR drop limit is 3% of the supply on each rail at this level,
-measured with the TopMetal1 pins as the sources. Drops add through the
-hierarchy, so the drop of the chip's grid up to these pins comes on top, and the
-chip's budget must leave room for the block's 3%.
+The static IR drop limit is 3% of the supply on each rail, measured from the
+TopMetal1 pins. At the workload's power (78.4 mW at the typical corner) the
+block's own static drop is 2.30 mV on ``VDD`` and 2.23 mV on ``VSS``, 0.19% of
+the 1.2 V supply on each rail (run r09), computed by the sign-off command with
+ideal supplies on the 24 TopMetal1 pins of each net. The chip's grid up to these
+pins therefore has 2.81% of the supply left before the 3% is used up. The drop is static only, and no dynamic drop was
+analyzed.
 
 Clocks
 ------
@@ -88,15 +100,93 @@ block assumes no phase relation between them. ``clk_core`` must run faster than
 ``clk_adc``, because the core takes one chain A beat per cycle and its FIFO
 absorbs only the difference in phase.
 
+The clock trees start at the clock pins. The table gives the insertion delay
+from each pin to the flops' clock pins, from the clock report of run r09
+(``make clock-report``, with the hand-off SPEF of each corner). The port budgets
+count from the mean of these arrivals, and the Liberty views give the arrivals
+at the port registers for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow: insertion, spread (ns)
+     - Fast: insertion, spread (ns)
+   * - ``clk_core`` flops
+     - 1.959 to 2.132, 0.173
+     - 0.765 to 0.822, 0.057
+   * - ``clk_core`` SRAM clock pins
+     - 1.776 to 1.810, 0.236 to 0.269 before the flops' mean
+     - 0.679 to 0.697, 0.104 to 0.122 before the flops' mean
+   * - ``clk_adc``
+     - 1.388 to 1.440, 0.053
+     - 0.539 to 0.578, 0.039
+   * - ``clk_reg``
+     - 0.741 to 0.753, 0.013
+     - 0.306 to 0.310, 0.004
+
+The SRAM clock pins are clocked ahead of the ``clk_core`` flops on purpose,
+which gives the macros' read path time and their inputs hold margin. The
+design specification's section "Clock trees" gives the reason.
+
+Test clocks
+-----------
+
+In shift (``scan_en`` and ``scan_mode`` high) the chip must drive all three
+clock pins from one test clock at up to 25 MHz, rising together at the pins.
+Five chains pass from one domain to another through lockup latches, and the
+block's ``shift`` constraints time the three clocks as one clock with a common
+waveform. Every scan hop, each lockup hop and each scan port are then timed
+for setup and hold at the slow and fast corners (run r09: setup at least +17.4 ns at the slow corner, and hold at least +0.166 ns at
+``scan_in``, +0.220 ns at ``scan_out`` and +0.155 ns into a lockup latch at the
+fast corner, from ``make scan-timing``).
+
+Capture (``scan_en`` low, ``scan_mode`` high) should be clocked at the shift
+rate. Paths inside one domain are covered by the functional timing, whose
+periods are shorter. Paths from one domain to another (the synchronizers'
+first stages, the FIFO words and the register request and reply words) are not
+timed for capture with a common clock. The pattern generator must therefore
+either pulse one domain per capture cycle or treat every flop that captures
+from another domain as unknown. At-speed capture is not covered by any of the
+block's constraints.
+
 Resets
 ------
 
 Each clock has its own active-low reset (``rst_core_n``, ``rst_adc_n`` and
 ``rst_reg_n``), which can be asserted at any time without regard to the clocks.
-They may come in any order and may overlap. Each reset must be held for at
-least the length given in the section "Resets" of the interface page, where the
-effect of each reset alone is also given. In ``scan_mode`` the block's reset
-synchronizers are bypassed, so the reset pins must be held high during shift.
+They may come in any order and may overlap. Each domain releases its reset
+through a two-stage synchronizer, so the logic behind a pin first acts at the
+third rising edge of its own clock after the release. The interface page
+(section "Resets") gives the effect of each reset alone and what the ports show
+at each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears alone
+     - First active edge after release
+   * - ``rst_core_n``
+     - 4 ``clk_adc`` cycles (32.05 ns)
+     - Core, registers, sequencer, search, FIFO read side. Register requests
+       wait, chain B runs on.
+     - ``clk_core`` edge 3
+   * - ``rst_adc_n``
+     - 4 ``clk_adc`` cycles (32.05 ns)
+     - Chain A input, FIFO, chain B stages (``rxb_out`` is 0). The core sees an
+       input loss.
+     - ``clk_adc`` edge 3, ``rxb_out`` follows ``rxb_in`` from edge 4
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles (62.5 ns)
+     - The ``clk_reg`` side of the register port
+     - ``clk_reg`` edge 3, ``reg_req`` first sampled at edge 4
+
+The edge counts hold for a release at least 1 ns from the clock's rising
+edges. A release closer to an edge can act one edge later. In ``scan_mode`` the
+block's reset synchronizers are bypassed, so the reset pins must be held high
+during shift and capture.
 
 Port timing
 -----------
@@ -143,6 +233,13 @@ Until the neighbors are stated, each input is taken as driven by an
 ``sg13g2_buf_2`` and each output as loaded with 10 fF. If a neighbor drives more
 weakly or loads a port more heavily, the port timing must be checked again.
 
+Scan ports are timed in both modes against ``clk_core``, with 2.0 ns for the
+tester's input delay and output delay, because every chain starts and ends on a
+``clk_core`` flop.
+
+The hold requirements that the Liberty views imply are given in the section
+"Hand-off views" below.
+
 Through bus
 -----------
 
@@ -162,9 +259,11 @@ The block has full scan with eight chains of about 1,000 flops, from
 every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Both are
 held low in functional mode.
 
-Shift runs at 25 MHz on all three clock pins. Some chains cross clock domains
-through lockup latches, which expect the three clocks to rise together in shift,
-so the chip drives all three from one test clock.
+Each chain starts and ends on a ``clk_core`` flop. Five chains take in a
+segment of ``clk_adc`` or ``clk_reg`` flops, entered and left through a lockup
+latch each way, so ten latches in all. The section "Test clocks" above gives how
+shift and capture are to be clocked. A simulation of the final netlist shifts
+patterns through all eight chains (``make scan-sim``).
 
 Hand-off views
 --------------
@@ -197,17 +296,89 @@ The Makefile builds these views from a clean checkout of the block's repository.
        other metal, trunks without the spacing rule, block shapes on reserved
        tracks and missing padding, counted on the routed database, all zero
 
+``make views`` writes them to ``build/messina_pac/handoff``, with the GDS that
+the sign-off reads, the SDC of each mode as one file (``messina_pac_func.sdc``
+and ``messina_pac_shift.sdc``), the yield-rules report and the report of the
+view check below. Each corner's Liberty and SPEF are written in a layout session
+of their own, so that no other corner's delays enter them. The abstract check
+runs on the LEF (run r09: 0 of 718 reserved tracks covered or crowded, no shape
+on TopMetal2, 283 signal pins on their edges and layers).
+
 The slow and fast SPEF and Liberty views are estimates. The kit's extraction
 rules are typical only, so the views scale their resistance and capacitance by
-1.11 for the slow corner and 0.89 for the fast one. The timing models carry the
-5% derates of the block's constraints, so a chip-level run must not derate the
-block's arcs again. The models also leave out the bounds on the crossings
-between clocks, which the block's own sign-off times.
+1.11 for the slow corner and 0.89 for the fast one. The setup and hold tables
+of the views already hold the block's 5% derates, while the clock-to-output
+arcs are written without them. A chip-level run applies its own 5% cell derate
+to the block's delay arcs, as to any cell, and must not derate its constraint
+tables again. The models leave out the bounds on the crossings between clocks,
+which the block's own sign-off times.
 
-The Liberty views time the ports against the block's clock pins, not against the
-mean arrival at the port registers, so their hold requirements on inputs include
-the clock insertion delay. At the fast corner the views' own reports (run r08)
-ask for input hold of up to 0.56 ns on ``scan_in``, 0.25 ns on the chain A and
-chain B inputs and 0.04 ns on the register port beyond a zero input delay. The chip meets these by
+The views time the ports against the block's clock pins, not against the mean
+arrival at the port registers, so a setup or hold requirement on an input
+includes the clock insertion delay. ``make views`` checks the Liberty against
+the block's flat timing at one point per interface, with the final layout,
+that corner's SPEF and the views' constraints, and fails on a difference over
+20 ps or 3%. Run r09 gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 16 14 14 10
+
+   * - Point
+     - Corner
+     - Port
+     - Liberty (ns)
+     - Flat timing (ns)
+     - Difference (ps)
+   * - Chain A input setup
+     - slow
+     - ``rxa_q[5]``
+     - 0.3278
+     - 0.3275
+     - 0.3
+   * - Register input setup
+     - slow
+     - ``reg_wdata[29]``
+     - 1.6109
+     - 1.6109
+     - -0.0
+   * - Event clock to output, max
+     - slow
+     - ``evt_data[17]``
+     - 3.1759
+     - 3.1762
+     - -0.3
+   * - Through-bus clock to output, max
+     - slow
+     - ``rxb_out[43]``
+     - 2.8124
+     - 2.8100
+     - 2.4
+   * - Chain A input hold
+     - fast
+     - ``rxa_valid``
+     - 0.0434
+     - 0.0434
+     - 0.0
+   * - Through-bus input hold
+     - fast
+     - ``rxb_in[38]``
+     - 0.0698
+     - 0.0698
+     - 0.0
+   * - Event clock to output, min
+     - fast
+     - ``evt_valid``
+     - 0.9516
+     - 0.9518
+     - -0.1
+
+The clock-to-output rows read the Liberty arc with the 5% derate that a chip-level
+session applies, late at the slow corner and early at the fast one. Before the
+derate the arcs are 3.025 ns (``evt_data[17]``), 2.679 ns (``rxb_out[43]``) and
+1.002 ns (``evt_valid``).
+
+The fast-corner input hold requirements in the table are what the chip must
+give beyond a zero input delay at the block's clock pin. The chip meets them by
 balancing its launching registers against the insertion delay that the views
 give, as the port budgets above assume.

@@ -683,6 +683,21 @@ Chain B
      - Supplies
      - TopMetal1
 
+The picture below shows the placement of the final layout of run r09, each unit
+in its own colour, made by ``make doc-figures`` from the routed DEF. Synthesis
+leaves most gates unnamed, so the script gives such a gate the unit of the named
+cells that its nets reach. The data flow reads from the west: chain A's input
+stage and FIFO at the west pins, the four lanes from west to east above their
+banks, each bank's logic in the channel between its two macros, the search unit
+above the east end of the strip beside the event pins, and the register file at
+the north centre under the register port. Chain B's two stages sit at the west
+and east pins.
+
+.. image:: images/placement.png
+   :width: 700
+   :alt: Placement by unit: lanes above the macro strip, bank logic in the
+         channel, search in the east, register file at the north centre
+
 Power grid
 ----------
 
