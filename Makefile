@@ -30,7 +30,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_FLOW) constraints/common.sdc constrain
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures \
+.PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe \
         floorplan-check bench ci signoff sim clean FORCE
 
 all: finish
@@ -131,6 +131,19 @@ doc-figures: $(HANDOFF)/$(DESIGN).gds
 	cp $(BUILD)/final/final.png doc/images/layout.png
 	python3 scripts/placement_picture.py $(BUILD)/final/final.def doc/images/placement.png
 	python3 scripts/pin_table.py $(HANDOFF)/$(DESIGN).lef doc/pin_table.rst
+	python3 scripts/port_requirements.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib doc/port_requirements.rst
+
+# The input-requirements table fails on a fast view whose rxa_valid has lost its hold arc
+port-requirements-probe: $(HANDOFF)/$(DESIGN).gds
+	mkdir -p $(PROBE_DIR)
+	sed '/pin("rxa_valid")/,/hold_rising/ s/timing_type : hold_rising/timing_type : removal_rising/' \
+	  $(HANDOFF)/$(DESIGN)_fast.lib > $(PROBE_DIR)/bad_fast.lib
+	if python3 scripts/port_requirements.py $(HANDOFF)/$(DESIGN)_slow.lib $(PROBE_DIR)/bad_fast.lib \
+	    $(PROBE_DIR)/port_requirements.rst > $(PROBE_DIR)/port_requirements.out 2>&1; then \
+	  echo "port-requirements-probe: the table passed a view without a hold arc"; exit 1; fi
+	cat $(PROBE_DIR)/port_requirements.out
+	grep -q "^PORT-REQUIREMENTS FAIL: rxa_valid has no hold_rising arc" $(PROBE_DIR)/port_requirements.out
+	@echo "port-requirements-probe: the table fails the bad view"
 
 # Checks on the placed design
 $(eval $(call stamp_rule,$(STAMPS)/place_check.sha,scripts/check_place.tcl $(FLOW_COMMON) $(SDC_ALL) $(BUILD)/4_place.odb,$(TOOL_VERSIONS)))

@@ -237,8 +237,24 @@ Scan ports are timed in both modes against ``clk_core``, with 2.0 ns for the
 tester's input delay and output delay, because every chain starts and ends on a
 ``clk_core`` flop.
 
-The hold requirements that the Liberty views imply are given in the section
-"Hand-off views" below.
+The Liberty views turn these budgets into setup and hold requirements at the
+block's pins, counted from the clock edge at the block's clock pin, so they
+include the clock insertion delay. The table gives the worst port of each
+interface, setup from the slow view and hold from the fast one, with ideal
+edges and with 0.174 ns edges on both the clock and the data pin. A positive
+hold requirement is the time after the clock edge at the block's clock pin for
+which the chip must keep an input stable. A negative one leaves that much room
+before the edge. The table is generated from the views of run r10 by
+``make doc-figures``; the slow and fast views are estimates (section
+"Hand-off views").
+
+.. include:: port_requirements.rst
+
+Chain A and the through bus need at most 0.09 ns of hold at the pins at the
+fast corner, which the chip's launching flops on ``clk_adc`` meet once they are
+balanced to the block's insertion delay, as the budgets assume. The register
+port needs none. ``scan_in`` needs up to 0.45 ns, since the block's
+``clk_core`` flops are clocked about 0.8 ns after the pin at the fast corner.
 
 Through bus
 -----------
