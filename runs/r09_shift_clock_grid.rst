@@ -67,6 +67,87 @@ where it searches no crossings because every flop takes its scan input.
      - +17.44 / +19.0
      - +19.6
 
+Every scan port and lockup hop, in ns, with the setup path's start and end.
+The r08 figures read the r08 layout, rebuilt from commit b4d7678, with the
+current ``shift`` constraints and ``scripts/scan_timing.tcl``. Lockup latches
+are numbered anew in r09, which has ten where r08 had five. A lockup latch's
+output hop has about half a period of hold slack, since the latch is open while
+the clock is low.
+
+r08 layout (``SCAN-TIMING FAIL: 5 items negative or untimed`` at both corners):
+
+.. code-block:: text
+
+   item                   slow setup slow hold fast setup fast hold  path
+   scan_in[0]                 36.797     0.326     37.391     0.090  scan_in[0] -> u_lane0.taps_i[89]/SCD
+   scan_in[1]                 36.526     0.564     37.275     0.197  scan_in[1] -> u_lane0.taps_q[114]/SCD
+   scan_in[2]                 36.594     0.488     37.298     0.170  scan_in[2] -> u_lane1.taps_i[108]/SCD
+   scan_in[3]                 36.651     0.436     37.305     0.164  scan_in[3] -> u_bridge.u_request_sync.stage_q[0]/SCD
+   scan_in[4]                 36.578     0.506     37.283     0.183  scan_in[4] -> u_bridge.cmd_wdata[11]/SCD
+   scan_in[5]                 36.577     0.505     37.295     0.172  scan_in[5] -> u_lane2.taps_q[105]/SCD
+   scan_in[6]                 36.562     0.533     37.281     0.193  scan_in[6] -> u_lane3.taps_q[114]/SCD
+   scan_in[7]                 36.743     0.382     37.369     0.113  scan_in[7] -> u_lane3.taps_q[175]/SCD
+   scan_out[0]                37.826    -0.137     37.826    -0.105  u_fifo.write_side_ready/Q -> scan_out[0]
+   scan_out[1]                36.893     0.680     37.431     0.235  u_lane0.taps_i[116]/Q -> scan_out[1]
+   scan_out[2]                38.000    -0.273     37.878    -0.143  u_rst_adc.release_q[1]/Q -> scan_out[2]
+   scan_out[3]                38.413    -0.659     38.025    -0.282  u_bridge.request_wdata[11]/Q -> scan_out[3]
+   scan_out[4]                38.498    -0.725     38.051    -0.301  u_bridge.request_wdata[30]/Q -> scan_out[4]
+   scan_out[5]                36.998     0.596     37.467     0.207  u_lane3.taps_q[119]/Q -> scan_out[5]
+   scan_out[6]                37.048     0.556     37.484     0.193  u_lane3.taps_q[105]/Q -> scan_out[6]
+   scan_out[7]                37.728    -0.052     37.765    -0.054  u_rxb.stage2_q[43]/Q -> scan_out[7]
+   scan_lockup_0_0/in         19.253     0.433     19.570     0.146  u_lane0.taps_q[97]/Q -> scan_lockup_0_0/D
+   scan_lockup_0_0/out        17.763    21.128     18.978    20.274  scan_lockup_0_0/Q -> u_rxb.stage1_q[45]/SCD
+   scan_lockup_2_1/in         19.223     0.455     19.558     0.154  u_lane1.taps_q[106]/Q -> scan_lockup_2_1/D
+   scan_lockup_2_1/out        17.969    20.983     19.025    20.249  scan_lockup_2_1/Q -> u_rst_adc.release_q[0]/SCD
+   scan_lockup_3_2/in         19.072     0.642     19.505     0.210  u_bridge.cmd_wdata[16]/Q -> scan_lockup_3_2/D
+   scan_lockup_3_2/out        17.206    21.280     18.608    20.182  scan_lockup_3_2/Q -> u_bridge.reg_rdata[7]/SCD
+   scan_lockup_4_3/in         19.186     0.463     19.544     0.154  u_lane2.taps_q[114]/Q -> scan_lockup_4_3/D
+   scan_lockup_4_3/out        17.225    21.261     18.600    20.188  scan_lockup_4_3/Q -> u_bridge.request_wdata[23]/SCD
+   scan_lockup_7_4/in         19.265     0.416     19.576     0.138  u_search.pass[156]/Q -> scan_lockup_7_4/D
+   scan_lockup_7_4/out        18.022    20.914     19.067    20.198  scan_lockup_7_4/Q -> u_rxb.stage2_q[46]/SCD
+
+r09 layout (``SCAN-TIMING PASS`` at both corners):
+
+.. code-block:: text
+
+   item                   slow setup slow hold fast setup fast hold  path
+   scan_in[0]                 36.434     0.636     37.249     0.217  scan_in[0] -> u_lane0.taps_i[89]/SCD
+   scan_in[1]                 36.508     0.564     37.272     0.195  scan_in[1] -> u_lane0.taps_q[114]/SCD
+   scan_in[2]                 36.541     0.537     37.286     0.182  scan_in[2] -> u_lane1.taps_i[108]/SCD
+   scan_in[3]                 36.636     0.445     37.307     0.166  scan_in[3] -> u_bridge.u_request_sync.stage_q[0]/SCD
+   scan_in[4]                 36.565     0.515     37.285     0.186  scan_in[4] -> u_bridge.cmd_wdata[11]/SCD
+   scan_in[5]                 36.488     0.585     37.264     0.204  scan_in[5] -> u_lane2.taps_q[105]/SCD
+   scan_in[6]                 36.543     0.533     37.287     0.182  scan_in[6] -> u_lane3.taps_q[114]/SCD
+   scan_in[7]                 36.386     0.690     37.236     0.230  scan_in[7] -> u_lane3.taps_q[175]/SCD
+   scan_out[0]                36.916     0.655     37.434     0.229  u_lane0.taps_q[97]/Q -> scan_out[0]
+   scan_out[1]                36.875     0.690     37.421     0.240  u_lane0.taps_i[116]/Q -> scan_out[1]
+   scan_out[2]                36.868     0.700     37.415     0.247  u_lane1.taps_q[106]/Q -> scan_out[2]
+   scan_out[3]                36.650     0.912     37.354     0.306  u_bridge.cmd_wdata[16]/Q -> scan_out[3]
+   scan_out[4]                36.958     0.623     37.448     0.220  u_lane2.taps_q[114]/Q -> scan_out[4]
+   scan_out[5]                36.939     0.646     37.426     0.242  u_lane3.taps_q[119]/Q -> scan_out[5]
+   scan_out[6]                36.961     0.628     37.434     0.236  u_lane3.taps_q[105]/Q -> scan_out[6]
+   scan_out[7]                36.758     0.786     37.373     0.282  u_search.pass[156]/Q -> scan_out[7]
+   scan_lockup_0_0/in         18.827     0.495     19.380     0.192  u_fifo.u_overrun_sync.stage_q[2]/Q -> scan_lockup_0_0/D
+   scan_lockup_0_0/out        18.268    20.634     19.169    20.087  scan_lockup_0_0/Q -> u_rxb.stage1_q[45]/SCD
+   scan_lockup_0_1/in         18.328     0.685     19.154     0.166  u_fifo.write_side_ready/Q -> scan_lockup_0_1/D
+   scan_lockup_0_1/out        19.472    19.672     19.647    19.845  scan_lockup_0_1/Q -> u_fifo.u_adc_ready_sync.stage_q[1]/SCD
+   scan_lockup_2_2/in         19.089     0.504     19.510     0.155  u_lane1.taps_i[297]/Q -> scan_lockup_2_2/D
+   scan_lockup_2_2/out        18.311    20.613     19.165    20.099  scan_lockup_2_2/Q -> u_rst_adc.release_q[0]/SCD
+   scan_lockup_2_3/in         18.394     0.669     19.173     0.166  u_rst_adc.release_q[1]/Q -> scan_lockup_2_3/D
+   scan_lockup_2_3/out        19.431    19.693     19.641    19.841  scan_lockup_2_3/Q -> u_lane1.taps_i[309]/SCD
+   scan_lockup_3_4/in         19.040     0.648     19.491     0.214  u_regfile.g_code[2].word_q[16]/Q -> scan_lockup_3_4/D
+   scan_lockup_3_4/out        17.456    21.013     18.697    20.083  scan_lockup_3_4/Q -> u_bridge.reg_rdata[7]/SCD
+   scan_lockup_3_5/in         17.514     1.220     18.682     0.217  u_bridge.request_wdata[11]/Q -> scan_lockup_3_5/D
+   scan_lockup_3_5/out        20.066    19.093     19.866    19.633  scan_lockup_3_5/Q -> u_bridge.cmd_wdata[29]/SCD
+   scan_lockup_4_6/in         18.889     0.563     19.425     0.181  u_bridge.cmd_wdata[28]/Q -> scan_lockup_4_6/D
+   scan_lockup_4_6/out        17.439    21.035     18.707    20.077  scan_lockup_4_6/Q -> u_bridge.request_wdata[23]/SCD
+   scan_lockup_4_7/in         17.617     1.087     18.716     0.174  u_bridge.request_wdata[30]/Q -> scan_lockup_4_7/D
+   scan_lockup_4_7/out        20.181    19.012     19.905    19.606  scan_lockup_4_7/Q -> u_bridge.cmd_wdata[13]/SCD
+   scan_lockup_7_8/in         19.031     0.505     19.483     0.173  u_search.pass[420]/Q -> scan_lockup_7_8/D
+   scan_lockup_7_8/out        18.363    20.551     19.191    20.065  scan_lockup_7_8/Q -> u_rxb.stage2_q[46]/SCD
+   scan_lockup_7_9/in         18.341     0.743     19.156     0.186  u_rxb.stage2_q[43]/Q -> scan_lockup_7_9/D
+   scan_lockup_7_9/out        19.334    19.783     19.618    19.862  scan_lockup_7_9/Q -> u_search.pass[424]/SCD
+
 A mistake on the way: the first r09 trial stitched a chain so that a
 synchronizer's first stage (``u_fifo.u_overrun_sync.stage_q[0]``) fed a
 lockup latch, and the sign-off's crossing check failed it. Every flop that
