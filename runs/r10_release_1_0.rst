@@ -1,7 +1,7 @@
 r10: release 1.0 from a fresh clone
 ===================================
 
-Run r10 is the hand-off run of release 1.0: a fresh clone of commit 771975c
+Run r10 is the hand-off run of release 1.0: a fresh clone of commit fa1bb48
 (tag ``v1.0``), an empty build folder and an empty home folder, then::
 
     make signoff THREADS=8 SIGNOFF_ARGS=--release
@@ -9,19 +9,27 @@ Run r10 is the hand-off run of release 1.0: a fresh clone of commit 771975c
 It rebuilt every stage from synthesis to GDS, wrote the hand-off views, ran the
 full sign-off with the release bars and then the project's own checks. It took
 12 minutes on 8 threads. The final DEF is the same, byte for byte, as that of
-run r09 (SHA-256 ``de3d054d10306500...``), so the layout is unchanged.
+run r09 (SHA-256 ``de3d054d10306500...``), so the layout is unchanged. After
+the run, ``make doc-figures`` in the same clone rewrote the committed pictures,
+pin table and input-requirements table without a byte of difference.
+
+The same command had run once before at commit 771975c, the first release
+commit, before the input-requirements table and the full scan-timing tables
+joined the documents. It gave the same sign-off result and figures. The tag was
+then moved to fa1bb48, which changes only documents, scripts that write
+documents, and the tool notes.
 
 Sign-off
 --------
 
 .. code-block:: text
 
-   PASS  crossings    10 of 10 items passed, 69 s
-   PASS  slack        39 of 39 items passed, 112 s
-   PASS  mutants      2 of 2 items passed, 241 s
-   PASS  ir           2 of 2 items passed, 242 s
-   PASS  lvs          10 of 10 items passed, 384 s
-   PASS  drc          3 of 3 items passed, 400 s
+   PASS  crossings    10 of 10 items passed, 90 s
+   PASS  slack        39 of 39 items passed, 116 s
+   PASS  mutants      2 of 2 items passed, 250 s
+   PASS  ir           2 of 2 items passed, 280 s
+   PASS  lvs          10 of 10 items passed, 418 s
+   PASS  drc          3 of 3 items passed, 432 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
            note: density was not checked
    PASS  goals        3 of 3 items passed, 0 s
