@@ -88,3 +88,13 @@ min = 499.2
 figure = "die_area_um2"
 min = 2326000
 max = 2326200
+
+# Release 1.1, acquisition power: the workload run's power at the typical
+# corner, at least 20% below release 1.0's 78.36 mW, on the same run
+[power]
+mode = "func"
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 62.7
