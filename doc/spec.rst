@@ -52,7 +52,11 @@ used only through their wrappers.
    * - ``mf_lane``
      - ``u_lane0`` to ``u_lane3``
      - clk_core
-     - Tap line, ternary terms, compressor trees, final adder
+     - Sample slots, ternary terms, compressor trees, final adder
+   * - ``mf_code``
+     - ``u_code``
+     - clk_core
+     - Rotating code, slot pointer and slot write enables, shared by the lanes
    * - ``acq_seq``
      - ``u_seq``
      - clk_core
@@ -98,9 +102,10 @@ Data flow
 
    rxa_* -> u_rxa -> u_fifo -> u_lane0..3 -> u_bank0..3 -> u_search -> evt_*
                         |         ^    ^            |
-                      u_seq ------+    | code       | CIR words
-                  (accept, lag, half,  |            |
-                   symbol flags)    u_regfile <-----+
+                      u_seq ------+  u_code         | CIR words
+                  (accept, lag, half,  ^            |
+                   symbol flags)       | code       |
+                                    u_regfile <-----+
                                        ^
                                        v
                      reg_* <-----> u_bridge
@@ -140,24 +145,51 @@ their lanes through one register stage.
 Matched-filter lanes
 ~~~~~~~~~~~~~~~~~~~~
 
-Each lane keeps a 127-deep tap line of its phase's samples, I and Q. The tap
-line shifts only on an accept, and its clock gate is the only one in the design
-that is enabled by the accept. Tap position ``j`` meets coefficient ``c_j``, so
-the newest sample sits at position 126.
+Each lane keeps the last 127 samples of its phase, I and Q, in 127 sample
+slots. The slots never shift. An accept writes one slot in every lane, the one
+that the slot pointer in ``u_code`` names, and the pointer then steps on, from
+126 back to 0. Each slot has a clock gate of its own, so an accept clocks 6
+flops of a lane, where a shifting tap line clocked all 762.
 
+The code moves instead of the samples. ``u_code`` holds a rotating copy of the
+code, 127 two-bit coefficients, that steps by one coefficient on every accept,
+so that each slot always meets the coefficient of its sample's age. After the
+accept of beat ``n``, slot ``s`` holds the sample of ``n - a``, where
+``a = (n - s) mod 127`` is its age in accepts, and it meets ``c_k`` with
+``k = 126 - a``. The slot written last therefore meets ``c_126``, as the newest
+tap did. On the next accept each slot takes the coefficient of the slot below
+it, and slot 0 takes that of slot 126.
+
+When the accept that writes slot 126 arrives, the rotation has come full circle
+and ``k`` equals ``s`` in every slot. On that accept the copy loads the code from
+the register file instead of rotating, so a new code reaches the lanes within
+127 accepts and the copy needs neither a reset nor a load on START. The fill
+after a START or an input loss is 127 accepts, so it always contains that load.
+For example, after the accept that writes slot 5, slot 5 meets ``c_126``, slot 4
+meets ``c_125``, and slot 6, whose sample is the oldest, meets ``c_0``.
+
+``u_code`` decodes the pointer once into 127 write enables, each the accept
+while the pointer holds that slot, and drives them and the rotating code east
+and west along the lanes from the north centre. The enables change twice in 127
+accepts, the rotating code on most accepts. All four lanes use the same copy,
+because they take their accepts together.
+
+Slot ``s`` meets coefficient ``k`` through the same ternary terms as before.
 Every term is the sample, its bitwise inverse or zero. The +1 that completes
 each negation is added once per tree as a constant, the number of -1
-coefficients, which the register file computes when the code is written. The 127
-terms and the constant make 128 rows, which need eleven levels of 3:2
-compressors. We cut the tree where it is narrowest that timing allows, into
-three stages of three, four and four levels, and a final carry-propagate adder
-gives ``y_p`` in ``SAMPLE_W`` + 7 bits. The first stage gets only three levels
-because the code bus from the register file takes up to 1.5 ns. The library has
-no full-adder cell, so each compressor maps to XOR gates and majority logic.
+coefficients, which the register file computes when the code is written and
+which the rotation does not change. The 127 terms and the constant make 128
+rows, which need eleven levels of 3:2 compressors. We cut the tree where it is
+narrowest that timing allows, into three stages of three, four and four levels,
+and a final carry-propagate adder gives ``y_p`` in ``SAMPLE_W`` + 7 bits. The
+first stage gets only three levels because the rotating code bus takes up to
+1.5 ns. The library has no full-adder cell, so each compressor maps to XOR gates
+and majority logic.
 
-Each register after the tap line loads on the valid bit that arrives with its
-data, not on the accept. The lane latency is therefore fixed, and a bubble
-delays no result. All four lanes use the same code.
+The lane's tag register loads on the accept, and each register after the slots
+loads on the valid bit that arrives with its data, not on the accept. The lane
+latency is therefore fixed at five cycles, as before, and a bubble delays no
+result.
 
 Window sequencing
 ~~~~~~~~~~~~~~~~~
@@ -183,7 +215,7 @@ is not written.
      - ``RUNNING`` is low and configuration can be written
      - Fill on a START
    * - Fill
-     - 127 accepts fill the tap lines, and no lag is written
+     - 127 accepts fill the sample slots, and no lag is written
      - Window after 127 accepts, fill again on an input loss
    * - Window
      - ``m`` runs 0 to 126 in every symbol, ``s`` runs 0 to ``N`` - 1
@@ -206,7 +238,7 @@ that meets a window's last beat completes the window is given in the section
 
 An input loss (the synchronized ADC-reset level) abandons the window in progress
 in the same way, but acquisition stays running. The sequencer goes back to fill
-in the same mode, refills the tap lines with 127 beats once beats are accepted
+in the same mode, refills the sample slots with 127 beats once beats are accepted
 again, and then starts a new window.
 
 Accumulator banks
@@ -308,10 +340,11 @@ side takes no request until it sees busy low. No old reply can then be taken for
 a new request.
 
 ``u_regfile`` holds the map given in the section "Registers" of the interface
-page and refuses configuration writes while ``RUNNING`` is high. It drives the
-code bus (127 two-bit coefficients and the negation constant) east and west
-along the lanes. For a CIR read it decodes the lag, waits for a free cycle of
-the bank's port B, reads both macros at the readout half and returns {Q, I}.
+page and refuses configuration writes while ``RUNNING`` is high, so the code is
+stable from a START to the end of the drain. It holds the code (127 two-bit
+coefficients) for ``u_code`` and the negation constant for the lanes. For a CIR
+read it decodes the lag, waits for a free cycle of the bank's port B, reads both
+macros at the readout half and returns {Q, I}.
 
 Lag and index conventions
 -------------------------
@@ -332,7 +365,13 @@ macro addresses as follows.
      - Sample phase, and the index of its lane and bank
    * - ``j``
      - 0 to 126
-     - Tap position and code index
+     - Code index
+   * - ``k``
+     - 0 to 126
+     - Code index that a slot meets, 126 minus its sample's age
+   * - slot
+     - 0 to 126
+     - Sample slot of a lane, written when the slot pointer holds it
    * - ``m``
      - 0 to 126
      - Lag index within a symbol, and macro address bits 6:0
@@ -413,11 +452,88 @@ drain stay out of the time base, because the offered rate itself is only
 499.25 Msps.
 
 ``SAMPLE_W`` (3 to 5, planned 4) is the parameter that moves size most. It sets
-the width of the FIFO, the tap lines and the trees. Trial synthesis counts the
+the width of the FIFO, the sample storage and the trees. Trial synthesis counts the
 cells at 4 bits, and we then set it within 3 to 5 to come nearest to about
 31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,062 at
 5, so the block is built at 3 bits. The outline follows from that and is fixed
 at RTL freeze.
+
+Power
+-----
+
+The power limit is 62.7 mW at the typical corner, over the whole workload run
+of the testbench in ``func``. Sign-off computes it from the simulated activity
+of the final netlist with the extracted parasitics. That activity comes from a
+run without cell delays, so it leaves glitches out.
+
+Release 1.0 drew 78.36 mW, and ``scripts/power_breakdown.py`` sums the
+sign-off's power of each instance by group (run r11). A flop that is clocked
+takes about 8.1 µW whatever its data, and one behind a closed gate about
+0.2 µW, so the power follows the number of flops clocked in a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Group
+     - Release 1.0
+     - Why it switches
+   * - Tap lines, 3,048 flops
+     - 24.84 mW
+     - Every tap shifts on about 89% of the cycles
+   * - Clock-tree buffers
+     - 15.49 mW
+     - 7.41 mW of it under the four tap-line gates, 3.74 mW under the lanes'
+       stage gates
+   * - Lanes' stage and tag registers, 1,600 flops
+     - 12.81 mW
+     - Loaded on the valid bit, so on about 89% of the cycles
+   * - Combinational logic
+     - 11.13 mW
+     - Mostly the trees, whose terms change on every accept
+   * - Other flops, 2,460
+     - 7.13 mW
+     - FIFO, search, banks, chain B, registers
+   * - SRAM macros
+     - 4.77 mW
+     - One read and one write an accept
+   * - Other buffers and delay cells
+     - 1.98 mW
+     - Repair and hold buffers
+   * - Clock gates
+     - 0.20 mW
+     -
+
+Release 1.1 keeps each sample in its slot and moves the code instead (section
+"Matched-filter lanes"). An accept then clocks 24 slot flops and the 254 flops
+of the rotating code, where it clocked 3,048 tap flops. The rotating code bus
+reaches all 4 x 2 x 3 terms of each coefficient, on the long wires that carried
+the static code in release 1.0, and now switches on most accepts. Its wires
+held about 106 pF in release 1.0 (typical extraction), so at about 0.4
+transitions a cycle they take some 6 mW, with their buffers on top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Estimate
+   * - Sample storage, clocked only when written
+     - -24.2 mW
+   * - Clock trees under the tap-line gates removed
+     - -7.4 mW
+   * - Rotating code flops and their gate's tree
+     - +2.7 mW
+   * - Rotating code bus and its buffers
+     - +6 to +8 mW
+   * - 508 slot gates and their load on the clk_core tree
+     - +2 to +4 mW
+   * - Release 1.1
+     - 55 to 61 mW
+
+The change moves no pipeline register and lengthens no cone. The terms take
+the rotating code and the samples straight from flops, as they took the code
+and the taps before.
 
 Clocks and modes
 ----------------
@@ -554,7 +670,9 @@ all flops shift in scan.
 
    * - Gated group
      - Enable
-   * - Tap line of each lane
+   * - Sample slot ``s`` of each lane (6 flops)
+     - The accept while the slot pointer holds ``s``
+   * - Tag register of each lane, rotating code and slot pointer
      - The accept
    * - Each later pipeline stage in lanes and banks
      - The valid bit that arrives with that stage's data
@@ -563,8 +681,16 @@ all flops shift in scan.
    * - Register groups
      - A write to the group
 
-Only the tap lines use the accept. A later stage gated on the accept would load
-a cycle late after a bubble and add its result into the wrong lag.
+Only the groups in the first two rows use the accept. A later stage gated on the
+accept would load a cycle late after a bubble and add its result into the wrong
+lag.
+
+There are 4 x 127 = 508 slot gates. Each drives the six flops of one slot, I
+and Q, through a small tree of its own that switches only when the slot is
+written, and its clock pin takes the place of six flop clock pins on the
+clk_core tree. A gate's enable comes from ``u_code``
+across the lane region, and it has most of the cycle, because it leaves a flop
+and passes only a decoder and an AND.
 
 Floorplan
 ---------
@@ -649,9 +775,9 @@ West
    west edge, about halfway up the lane region.
 
 North centre
-   The register port pins, ``u_bridge``, ``u_regfile`` and the code registers
-   sit at the north centre, and the code bus runs east and west along the
-   lanes.
+   The register port pins, ``u_bridge``, ``u_regfile``, the code registers and
+   ``u_code`` sit at the north centre. The rotating code bus and the slot write
+   enables run east and west along the lanes.
 
 East
    ``u_search`` sits above the east end of the strip, with the event flops at
@@ -825,13 +951,13 @@ Scan
 ----
 
 There are eight chains of about 1,000 flops each, balanced and stitched by
-placement. The tap lines alone hold 4 x 127 x 2 x 4 = 4,064 flops at
-``SAMPLE_W`` = 4. Flops are swapped to scan flops after the floorplan, and the
+placement. The sample slots alone hold 4 x 127 x 2 x 3 = 3,048 flops at
+``SAMPLE_W`` = 3. Flops are swapped to scan flops after the floorplan, and the
 chains are stitched after a first global placement. The scan ports stand in the
 RTL with ``scan_out`` tied low, and the scan netlist rewires them. Each chain
 reaches its ``scan_out`` through an AND with ``scan_mode``, so the port stays low
-in functional mode, as in the RTL. At 3 bits there are 7,098 flops, so the
-chains hold 887 or 888 each.
+in functional mode, as in the RTL. At 3 bits there are 7,359 flops, so the
+chains hold 919 or 920 each.
 
 - Every chain starts and ends on a clk_core flop, so the scan ports are timed
   against clk_core. The flops of another domain in the chain form one segment,
@@ -876,7 +1002,8 @@ All budgets are at the slow corner (1.08 V, 125 °C).
        must hold them.
    * - Lane tree stage
      - About four compressor levels (two XORs each, about 0.9 ns a level). The
-       first stage has three, because the code bus takes up to 1.5 ns.
+       first stage has three, because the rotating code bus takes up to
+       1.5 ns.
    * - Chain A in
      - 8.012 - 3.2 - 0.25 = 4.56 ns to the first flop
    * - Chain B
