@@ -96,7 +96,7 @@ without the 460,164 µm² of the eight macros.
    * - `r10 <r10_release_1_0.rst>`_
      - fa1bb48
      - release 1.0: sign-off PASS with the release bars from a fresh clone of
-       tag v1.0, figures equal to r09's, views built, own checks pass
+       commit fa1bb48, figures equal to r09's, views built, own checks pass
      - 1.196
      - 0
      - 0.108

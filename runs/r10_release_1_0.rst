@@ -1,8 +1,8 @@
 r10: release 1.0 from a fresh clone
 ===================================
 
-Run r10 is the hand-off run of release 1.0: a fresh clone of commit fa1bb48
-(tag ``v1.0``), an empty build folder and an empty home folder, then::
+Run r10 is the hand-off run of release 1.0: a fresh clone of commit fa1bb48,
+an empty build folder and an empty home folder, then::
 
     make signoff THREADS=8 SIGNOFF_ARGS=--release
 
@@ -15,9 +15,9 @@ pin table and input-requirements table without a byte of difference.
 
 The same command had run once before at commit 771975c, the first release
 commit, before the input-requirements table and the full scan-timing tables
-joined the documents. It gave the same sign-off result and figures. The tag was
-then moved to fa1bb48, which changes only documents, scripts that write
-documents, and the tool notes.
+joined the documents. It gave the same sign-off result and figures. Release 1.0 is commit fa1bb48,
+which changes only documents, scripts that write documents, and the tool notes
+over 771975c.
 
 Sign-off
 --------
