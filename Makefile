@@ -30,7 +30,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_FLOW) constraints/common.sdc constrain
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe \
+.PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         floorplan-check bench ci signoff sim clean FORCE
 
 all: finish
@@ -198,6 +198,13 @@ scan-timing: $(HANDOFF)/$(DESIGN).gds
 	  FLOW_BUILD=$(BUILD) SCAN_CORNER=$$corner QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/scan_timing.tcl || exit 1; \
 	done
 
+# Sign-off power of the final layout by unit and register group
+power-breakdown: | $(LOGS)
+	mkdir -p $(BUILD)/reports
+	python3 scripts/power_breakdown.py $(BUILD)/signoff/power/instances.tsv $(BUILD)/final/final.v \
+	  > $(BUILD)/reports/power_breakdown.rst
+	head -n 40 $(BUILD)/reports/power_breakdown.rst
+
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early
 
@@ -235,6 +242,7 @@ ci: bench place place-check equivalence early floorplan-check
 signoff: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
 	$(MAKE) --no-print-directory yield-report || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-timing || status=1; \

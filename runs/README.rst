@@ -6,7 +6,8 @@ One row a run that decided something. Slack is in ns at the slow corner
 specification's uncertainty. Hold is the worst hold slack over the corners.
 Placement rows use ideal clocks and estimated wires. Sign-off rows use the
 sign-off command's own extraction. Area is the standard-cell area as placed,
-without the 460,164 µm² of the eight macros.
+without the 460,164 µm² of the eight macros. Power is the sign-off's figure for
+the workload run at the typical corner.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,7 @@ without the 460,164 µm² of the eight macros.
      - Overflow
      - DRC
      - Cell area (µm²)
+     - Power (mW)
    * - `r01 <r01_trial_synthesis.rst>`_
      - 204aab4
      - synthesis at 3, 4 and 5 bits
@@ -29,6 +31,7 @@ without the 460,164 µm² of the eight macros.
      -
      -
      - 615,000 (3 bits)
+     -
    * - `r02 <r02_first_placement.rst>`_
      - 963ec67
      - placement
@@ -38,6 +41,7 @@ without the 460,164 µm² of the eight macros.
      -
      -
      - 713,529
+     -
    * - `r03 <r03_pipelined_search.rst>`_
      - cbb40af
      - placement
@@ -47,6 +51,7 @@ without the 460,164 µm² of the eight macros.
      -
      -
      - 736,389
+     -
    * - `r04 <r04_first_full_signoff.rst>`_
      - cbb40af
      - sign-off, FAIL on 5 checks
@@ -56,6 +61,7 @@ without the 460,164 µm² of the eight macros.
      - 0
      - 0
      - 814,412
+     -
    * - `r05 <r05_full_signoff.rst>`_
      - 48d1562
      - sign-off PASS, yield report 795.57 µm
@@ -65,6 +71,7 @@ without the 460,164 µm² of the eight macros.
      - 0
      - 0
      - 809,573
+     - 75.49
    * - `r06 <r06_trunk_eco.rst>`_
      - 1e243cf
      - sign-off PASS after the trunk ECO, yield report 0
@@ -74,6 +81,7 @@ without the 460,164 µm² of the eight macros.
      - 0
      - 0
      - 809,594
+     - 75.49
    * - `r08 <r08_trunk_spacing.rst>`_
      - 972e592
      - sign-off PASS after the trunk spacing repair, yield report 0
@@ -83,6 +91,7 @@ without the 460,164 µm² of the eight macros.
      - 0
      - 0
      - 809,594
+     - 75.5
    * - `r09 <r09_shift_clock_grid.rst>`_
      - 9e097ec
      - sign-off PASS with one test clock in shift and a grid without Metal4
@@ -93,6 +102,7 @@ without the 460,164 µm² of the eight macros.
      - 0
      - 0
      - 826,751
+     - 78.36
    * - `r10 <r10_release_1_0.rst>`_
      - fa1bb48
      - release 1.0: sign-off PASS with the release bars from a fresh clone of
@@ -103,6 +113,17 @@ without the 460,164 µm² of the eight macros.
      - 0
      - 0
      - 826,751
+     - 78.36
+   * - `r11 <r11_power_baseline.rst>`_
+     - 9142306
+     - release 1.0 rebuilt, power by group as the baseline of release 1.1
+     - 1.196
+     - 0
+     - 0.108
+     - 0
+     - 0
+     - 826,751
+     - 78.36
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
