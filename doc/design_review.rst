@@ -7,7 +7,8 @@ area and pin counts against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the hazards of the design itself. Each
 finding got a fix in the plan and a test or run that covers it. Findings R1 to
 R9 came from the first pass, and S1 to S6 from a second pass over the revised
-plan.
+plan. Release 1.1 changed the lanes' storage to cut power, and findings P1 to
+P5 come from the same review of that change.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -154,6 +155,48 @@ selected by ``+test=NAME``.
      - Acquisition stays running, refills the lanes with 127 beats and starts a
        new window in the same mode.
      - Bench run ``resets``, check S6
+   * - P1
+     - The power estimate left out the data pins of the 3,048 slot flops, which
+       take about 0.02 pJ a move with their clock held low, and the sample bus
+       to all of them, about 5 to 6 mW together, and its total was misadded.
+       Corrected, it reached 62.5 to 68 mW against the 62.7 mW limit.
+     - high
+     - The samples reach each group of eight slots through AND gates that are
+       open only while the pointer is in the group. The estimate is corrected,
+       and the glitch power of both releases is estimated with cell delays.
+     - Sign-off power of each release 1.1 run and its breakdown by group
+       (run records r12 onward)
+   * - P2
+     - The CI floorplan check holds 52% starting utilization within 0.5
+       points, but release 1.1 adds about 41,000 µm² into the frozen outline,
+       which starts it at about 53.6%.
+     - medium
+     - The outline stays frozen, as the die-area limit holds it. The check
+       holds the frozen outline and reports the starting utilization.
+     - CI floorplan check, and the die-area goal in each sign-off run
+   * - P3
+     - The plan did not say that the slot pointer resets. Without a reset it
+       stays unknown in a four-state simulation, and so do all 127 enables.
+     - low
+     - The pointer clears on ``rst_core_n``.
+     - Four-state check and every bench run
+   * - P4
+     - The accept in the slot enables is redundant. Without it the pointed slot
+       takes the last sample again in a bubble, and the next accept overwrites
+       it before a tree stage samples, so a mutant that drops the term
+       survives every run.
+     - low
+     - The enables are decoded from the pointer alone.
+     - Mutant check
+   * - P5
+     - The tree builder put a buffer under each of 64 small gates in a trial,
+       about 12,000 µm² at 508 gates, and each gate-to-buffer net would count
+       as a clock trunk on Metal4 and Metal5.
+     - low
+     - The tree is built on the gated nets that drive more than a leaf's
+       fanout, so each slot gate drives its six flops directly, and a net that
+       reaches a clock gate counts as a leaf.
+     - Clock report and yield report of each release 1.1 run
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

@@ -148,8 +148,9 @@ Matched-filter lanes
 Each lane keeps the last 127 samples of its phase, I and Q, in 127 sample
 slots. The slots never shift. An accept writes one slot in every lane, the one
 that the slot pointer in ``u_code`` names, and the pointer then steps on, from
-126 back to 0. Each slot has a clock gate of its own, so an accept clocks 6
-flops of a lane, where a shifting tap line clocked all 762.
+126 back to 0. The pointer clears on ``rst_core_n``. Each slot has a clock gate
+of its own, so an accept clocks 6 flops of a lane, where a shifting tap line
+clocked all 762.
 
 The code moves instead of the samples. ``u_code`` holds a rotating copy of the
 code, 127 two-bit coefficients, that steps by one coefficient on every accept,
@@ -168,11 +169,19 @@ after a START or an input loss is 127 accepts, so it always contains that load.
 For example, after the accept that writes slot 5, slot 5 meets ``c_126``, slot 4
 meets ``c_125``, and slot 6, whose sample is the oldest, meets ``c_0``.
 
-``u_code`` decodes the pointer once into 127 write enables, each the accept
-while the pointer holds that slot, and drives them and the rotating code east
-and west along the lanes from the north centre. The enables change twice in 127
-accepts, the rotating code on most accepts. All four lanes use the same copy,
+``u_code`` decodes the pointer once into 127 slot enables and 16 group enables,
+and drives them and the rotating code east and west along the lanes from the
+north centre. A slot's gate is open for as long as the pointer holds it, bubbles
+included. In a bubble the slot just past the last write takes the last sample a
+second time, which is harmless, because the next accept overwrites it before
+any tree stage samples the slots again. The enables therefore need no accept
+and change only when the pointer moves. All four lanes use the same copy,
 because they take their accepts together.
+
+A flop whose clock is held low still charges its internal nodes when its data
+pin moves. The samples therefore reach each group of eight slots (the last group
+holds seven) through AND gates that are open only while the pointer is in that
+group, so the data pins of the other 119 slots of a lane stay low.
 
 Slot ``s`` meets coefficient ``k`` through the same ternary terms as before.
 Every term is the sample, its bitwise inverse or zero. The +1 that completes
@@ -512,6 +521,11 @@ the static code in release 1.0, and now switches on most accepts. Its wires
 held about 106 pF in release 1.0 (typical extraction), so at about 0.4
 transitions a cycle they take some 6 mW, with their buffers on top.
 
+A slot flop whose clock is held low still takes about 0.02 pJ for each move of
+its data pin. Fed straight from the lane's sample register, the 3,048 slot flops
+would take about 3.7 mW that way, and their wires another 1.4 to 2.2 mW. The
+group enables keep all but 48 data pins of a lane still.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
@@ -528,12 +542,25 @@ transitions a cycle they take some 6 mW, with their buffers on top.
      - +6 to +8 mW
    * - 508 slot gates and their load on the clk_core tree
      - +2 to +4 mW
+   * - Data pins of the open group, and the sample bus to 16 groups a lane
+     - +0.5 to +1 mW
+   * - Terms that change with the code rather than the samples (0.455
+       against 0.34 changes an accept in the workload)
+     - +0.5 to +1 mW
    * - Release 1.1
-     - 55 to 61 mW
+     - 58.9 to 63.5 mW
+
+The estimate leaves little margin, so the layout flow's own power estimate
+judges each step at placement and global route, and the clock trees and the
+repair steps are tuned by their power as well (run records r12 onward).
 
 The change moves no pipeline register and lengthens no cone. The terms take
 the rotating code and the samples straight from flops, as they took the code
-and the taps before.
+and the taps before. Their arrival times differ more than before, though,
+because the rotating code crosses the lane region while a slot sits beside its
+terms, and a term can then switch twice in an accept. The sign-off figure does
+not count this, so the glitch power of both releases is estimated by a
+simulation of the workload with cell delays and recorded beside it.
 
 Clocks and modes
 ----------------
@@ -671,7 +698,7 @@ all flops shift in scan.
    * - Gated group
      - Enable
    * - Sample slot ``s`` of each lane (6 flops)
-     - The accept while the slot pointer holds ``s``
+     - The slot pointer holds ``s``
    * - Tag register of each lane, rotating code and slot pointer
      - The accept
    * - Each later pipeline stage in lanes and banks
@@ -686,11 +713,10 @@ accept would load a cycle late after a bubble and add its result into the wrong
 lag.
 
 There are 4 x 127 = 508 slot gates. Each drives the six flops of one slot, I
-and Q, through a small tree of its own that switches only when the slot is
-written, and its clock pin takes the place of six flop clock pins on the
-clk_core tree. A gate's enable comes from ``u_code``
-across the lane region, and it has most of the cycle, because it leaves a flop
-and passes only a decoder and an AND.
+and Q, directly, since six clock pins are within one leaf's fanout. Its clock
+pin takes the place of six flop clock pins on the clk_core tree. A gate's enable
+comes from ``u_code`` across the lane region, and it has most of the cycle,
+because it leaves the pointer's flops and passes only a decoder.
 
 Floorplan
 ---------
@@ -701,6 +727,12 @@ flops included, padding not) plus the macros, over the core area. At RTL freeze
 the netlist held 736,389 µm² of cells with scan flops, which gives a core of
 1927.20 x 1198.26 µm (51.81%) and a die of 1929.12 x 1205.82 µm. The table
 below gives the plan's estimate at 4 bits.
+
+Release 1.1 keeps that outline, which the die-area limit holds, and adds the
+slot gates, the rotating code and its reload multiplexers, the decoders and the
+group gates to it, about 41,000 µm² by the plan. It therefore starts at about
+53.6% rather than 52%. The floorplan check holds the frozen outline and reports
+the starting utilization of the netlist that it is given.
 
 Metal5 runs east to west and is the only signal layer over a macro, because the
 macros block Metal1 to Metal4. No signal can cross a macro from north to south,
@@ -866,7 +898,9 @@ Clock trees
 -----------
 
 Clock trunks (every clock net above the leaf buffers) run on Metal4 and Metal5
-at double spacing, on a non-default rule and a layer range of their own. Leaf
+at double spacing, on a non-default rule and a layer range of their own. A leaf
+net is one that reaches a clock pin of a register, a lockup latch, a macro or a
+clock gate, since the gates are sinks of the tree like the registers. Leaf
 buffers drive at most 8 sinks. A long Metal4 trunk that ends on a small leaf
 buffer can break the Metal4 antenna ratio, and the router's antenna repair then
 moves the whole trunk to lower layers. An ECO stage on the routed database finds
