@@ -10,6 +10,7 @@
     "rtl/rxb_pipe.sv",
     "rtl/acq_seq.sv",
     "rtl/mf_tree.sv",
+    "rtl/mf_code.sv",
     "rtl/mf_lane.sv",
     "rtl/acc_bank.sv",
     "rtl/peak_search.sv",

@@ -66,6 +66,9 @@ module messina_pac #(
   logic [31:0]                cmd_rdata;
   logic [253:0]               code;
   logic [6:0]                 code_neg_count;
+  logic [253:0]               code_rotated;
+  logic [126:0]               slot_write;
+  logic [15:0]                group_open;
   logic                       start;
   logic                       stop;
   logic                       single;
@@ -177,6 +180,18 @@ module messina_pac #(
     .input_lost     (input_lost)
   );
 
+  // Rotating code and slot pointer
+  mf_code u_code (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
+    .accept       (lane_valid),
+    .code         (code),
+    .code_rotated (code_rotated),
+    .slot_write   (slot_write),
+    .group_open   (group_open)
+  );
+
   // Lanes
   mf_lane #(
     .SAMPLE_W (SAMPLE_W)
@@ -188,7 +203,9 @@ module messina_pac #(
     .in_tag         (lane_tag),
     .in_i           (lane_beat[0*SAMPLE_W+:SAMPLE_W]),
     .in_q           (lane_beat[1*SAMPLE_W+:SAMPLE_W]),
-    .code           (code),
+    .slot_write     (slot_write),
+    .group_open     (group_open),
+    .code           (code_rotated),
     .code_neg_count (code_neg_count),
     .read_valid     (read_valid[0]),
     .read_tag       (read_tag[0]),
@@ -208,7 +225,9 @@ module messina_pac #(
     .in_tag         (lane_tag),
     .in_i           (lane_beat[2*SAMPLE_W+:SAMPLE_W]),
     .in_q           (lane_beat[3*SAMPLE_W+:SAMPLE_W]),
-    .code           (code),
+    .slot_write     (slot_write),
+    .group_open     (group_open),
+    .code           (code_rotated),
     .code_neg_count (code_neg_count),
     .read_valid     (read_valid[1]),
     .read_tag       (read_tag[1]),
@@ -228,7 +247,9 @@ module messina_pac #(
     .in_tag         (lane_tag),
     .in_i           (lane_beat[4*SAMPLE_W+:SAMPLE_W]),
     .in_q           (lane_beat[5*SAMPLE_W+:SAMPLE_W]),
-    .code           (code),
+    .slot_write     (slot_write),
+    .group_open     (group_open),
+    .code           (code_rotated),
     .code_neg_count (code_neg_count),
     .read_valid     (read_valid[2]),
     .read_tag       (read_tag[2]),
@@ -248,7 +269,9 @@ module messina_pac #(
     .in_tag         (lane_tag),
     .in_i           (lane_beat[6*SAMPLE_W+:SAMPLE_W]),
     .in_q           (lane_beat[7*SAMPLE_W+:SAMPLE_W]),
-    .code           (code),
+    .slot_write     (slot_write),
+    .group_open     (group_open),
+    .code           (code_rotated),
     .code_neg_count (code_neg_count),
     .read_valid     (read_valid[3]),
     .read_tag       (read_tag[3]),

@@ -1,7 +1,8 @@
-// Matched-filter lane for one sample phase. A 127-deep tap line of I and Q samples
-// shifts on each accepted beat, and two compressor trees correlate it with the ternary
-// code. Each later stage loads on the valid bit that travels with its data, so a result
-// and its tag leave five cycles after in_valid whatever the gaps between beats.
+// Matched-filter lane for one sample phase. Each accepted beat writes its I and Q sample
+// into the slot that the shared pointer names, and two compressor trees correlate the 127
+// slots with the rotating code, which meets each slot at its sample's age. Each later
+// stage loads on the valid bit that travels with its data, so a result and its tag leave
+// five cycles after in_valid whatever the gaps between beats.
 
 module mf_lane #(
   parameter int SAMPLE_W = 4
@@ -13,6 +14,8 @@ module mf_lane #(
   input  logic [10:0]                in_tag,
   input  logic [SAMPLE_W-1:0]        in_i,
   input  logic [SAMPLE_W-1:0]        in_q,
+  input  logic [126:0]               slot_write,
+  input  logic [15:0]                group_open,
   input  logic [253:0]               code,
   input  logic [6:0]                 code_neg_count,
   output logic                       read_valid,
@@ -23,35 +26,38 @@ module mf_lane #(
   output logic signed [SAMPLE_W+6:0] result_q
 );
 
-  localparam int LINE_BITS = 127 * SAMPLE_W;
+  localparam int SLOTS = 127;
+  localparam int GROUP = 8;
+  localparam int GROUPS = 16;
+  localparam int LINE_BITS = SLOTS * SAMPLE_W;
 
-  logic                 tap_clk;
+  logic                 tag_clk;
   logic                 stage1_clk;
   logic                 stage2_clk;
   logic                 stage3_clk;
   logic                 result_clk;
-  logic [LINE_BITS-1:0] taps_i;
-  logic [LINE_BITS-1:0] taps_q;
-  logic                 tap_valid;
+  logic [LINE_BITS-1:0] slots_i;
+  logic [LINE_BITS-1:0] slots_q;
+  logic                 beat_valid;
   logic                 stage1_valid;
   logic                 stage2_valid;
   logic                 stage3_valid;
-  logic [10:0]          tap_tag;
+  logic [10:0]          beat_tag;
   logic [10:0]          stage1_tag;
   logic [10:0]          stage2_tag;
   logic [10:0]          stage3_tag;
 
   // Clock gates
-  clock_gate u_tap_gate (
+  clock_gate u_tag_gate (
     .clk     (clk),
     .enable  (in_valid),
     .scan_en (scan_en),
-    .gclk    (tap_clk)
+    .gclk    (tag_clk)
   );
 
   clock_gate u_stage1_gate (
     .clk     (clk),
-    .enable  (tap_valid),
+    .enable  (beat_valid),
     .scan_en (scan_en),
     .gclk    (stage1_clk)
   );
@@ -77,24 +83,55 @@ module mf_lane #(
     .gclk    (result_clk)
   );
 
-  // Tap line, newest sample in the top tap
-  always_ff @(posedge tap_clk) begin
-    taps_i <= {in_i, taps_i[LINE_BITS-1:SAMPLE_W]};
-    taps_q <= {in_q, taps_q[LINE_BITS-1:SAMPLE_W]};
-    tap_tag <= in_tag;
+  // Sample bus by group
+  // A slot flop charges its data pin even with its clock held low, so each group of
+  // slots sees the samples only while the pointer is in it.
+  logic [SAMPLE_W-1:0] group_i [GROUPS];
+  logic [SAMPLE_W-1:0] group_q [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_i[g] = in_i & {SAMPLE_W{group_open[g]}};
+    assign group_q[g] = in_q & {SAMPLE_W{group_open[g]}};
+  end
+
+  // Sample slots
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic                slot_clk;
+    logic [SAMPLE_W-1:0] slot_i;
+    logic [SAMPLE_W-1:0] slot_q;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (slot_write[s]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_i <= group_i[s / GROUP];
+      slot_q <= group_q[s / GROUP];
+    end
+
+    assign slots_i[s*SAMPLE_W +: SAMPLE_W] = slot_i;
+    assign slots_q[s*SAMPLE_W +: SAMPLE_W] = slot_q;
+  end
+
+  // Beat tag
+  always_ff @(posedge tag_clk) begin
+    beat_tag <= in_tag;
   end
 
   // Valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_valid <= 1'b0;
+      beat_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      tap_valid <= in_valid;
-      stage1_valid <= tap_valid;
+      beat_valid <= in_valid;
+      stage1_valid <= beat_valid;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       result_valid <= stage3_valid;
@@ -103,7 +140,7 @@ module mf_lane #(
 
   // Tags
   always_ff @(posedge stage1_clk) begin
-    stage1_tag <= tap_tag;
+    stage1_tag <= beat_tag;
   end
 
   always_ff @(posedge stage2_clk) begin
@@ -126,7 +163,7 @@ module mf_lane #(
     .stage2_clk     (stage2_clk),
     .stage3_clk     (stage3_clk),
     .result_clk     (result_clk),
-    .taps           (taps_i),
+    .taps           (slots_i),
     .code           (code),
     .code_neg_count (code_neg_count),
     .result         (result_i)
@@ -139,7 +176,7 @@ module mf_lane #(
     .stage2_clk     (stage2_clk),
     .stage3_clk     (stage3_clk),
     .result_clk     (result_clk),
-    .taps           (taps_q),
+    .taps           (slots_q),
     .code           (code),
     .code_neg_count (code_neg_count),
     .result         (result_q)
