@@ -23,7 +23,7 @@ if {[info exists env(CTS_HOOK)] && $env(CTS_HOOK) ne ""} {
 }
 
 # Trunk rule
-# A trunk is any clock net that reaches no register or macro clock pin.
+# A trunk is any clock net that reaches no clock pin of a register, latch, macro or clock gate.
 set spacing {}
 foreach layer $yield_trunk_layers value $yield_trunk_spacing {
   lappend spacing $layer $value
@@ -39,7 +39,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set pin [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal] && ([$master isBlock] || ($pin in {CLK GATE_N} && [$master findMTerm GCLK] eq "NULL"))} {
+    if {[$iterm isInputSignal] && ([$master isBlock] || $pin in {CLK GATE_N})} {
       set leaf 1
       break
     }

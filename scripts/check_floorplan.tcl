@@ -102,9 +102,20 @@ if {$section ne "components"} {
   finish
 }
 set floorplan_utilization [expr {$floorplan_area / $core_area}]
-check utilization [expr {$unknown == 0 && abs($floorplan_utilization - $utilization) <= $utilization_tolerance}] \
-  [format "%.2f%% at the floorplan, target %.0f%% within %.1f points, %d unknown cells" \
-    [expr {100 * $floorplan_utilization}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] $unknown]
+if {[llength $frozen_core] == 0} {
+  check utilization [expr {$unknown == 0 && abs($floorplan_utilization - $utilization) <= $utilization_tolerance}] \
+    [format "%.2f%% at the floorplan, target %.0f%% within %.1f points, %d unknown cells" \
+      [expr {100 * $floorplan_utilization}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] $unknown]
+} else {
+  # The outline was fixed at RTL freeze from 52% of that netlist, and later netlists keep it
+  lassign $frozen_core frozen_width frozen_height
+  set core_width [expr {$core_x2 - $core_x1}]
+  set core_height [expr {$core_y2 - $core_y1}]
+  check outline_frozen [expr {$unknown == 0 && abs($core_width - $frozen_width) < 0.005 && abs($core_height - $frozen_height) < 0.005}] \
+    [format "core %.2f x %.2f um, frozen %.2f x %.2f um, %d unknown cells" $core_width $core_height $frozen_width $frozen_height $unknown]
+  puts [format "INFO utilization at the floorplan %.2f%%, against %.0f%% for the netlist at RTL freeze" \
+    [expr {100 * $floorplan_utilization}] [expr {100 * $utilization}]]
+}
 
 set handle [open $placed_def]
 while {[gets $handle line] >= 0} {

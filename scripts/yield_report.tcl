@@ -39,7 +39,7 @@ proc each_wire_shape {net body} {
 }
 
 # Clock trunks
-# A trunk is any clock net that reaches no register or macro clock pin.
+# A trunk is any clock net that reaches no clock pin of a register, latch, macro or clock gate.
 set access_reach 2.0
 set trunk_nets 0
 set trunk_other 0.0
@@ -55,7 +55,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set pin [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal] && ([$master isBlock] || ($pin in {CLK GATE_N} && [$master findMTerm GCLK] eq "NULL"))} {
+    if {[$iterm isInputSignal] && ([$master isBlock] || $pin in {CLK GATE_N})} {
       set leaf 1
       break
     }
