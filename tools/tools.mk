@@ -50,3 +50,42 @@ xcheck_simulate = $(CHECK_SIM) --top xcheck_tb tests/xcheck/xcheck_tb.sv $(1) +l
 # Layout hooks with the layout tool's own commands
 LAYOUT_HOOK_FILES := tools/hooks/route_trunks.tcl tools/hooks/cts_tree.tcl
 LAYOUT_HOOKS = ROUTE_HOOK=$(abspath tools/hooks/route_trunks.tcl) CTS_HOOK=$(abspath tools/hooks/cts_tree.tcl)
+
+# Port VCD of the workload run and power estimates of a layout stage
+# The estimates do not make their stage's database, so that they never start a layout
+# run. A missing database fails them.
+.PHONY: workload-vcd power-estimate glitch-estimate
+
+WORKLOAD_DIR := $(BUILD)/workload
+WORKLOAD_VCD := $(WORKLOAD_DIR)/ports.vcd
+WORKLOAD_SIMULATE = poppy sim --top $(BENCH_TOP) --top port_dump --seed $(SEED) --threads 4 --build-threads 4 \
+                    $(SIM_MODELS) $(BENCH_FILES) tests/power/port_dump.sv $(RTL) +test=workload +port_vcd=$(WORKLOAD_VCD)
+
+$(WORKLOAD_VCD): design.json $(RTL) $(BENCH_FILES) tests/power/port_dump.sv
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call checked_run,$(WORKLOAD_DIR)/workload.log,$(WORKLOAD_SIMULATE),BENCH)
+	@test -s $@ || { echo "workload-vcd: the run wrote no $@"; exit 1; }
+	@ls -l $@
+
+workload-vcd: $(WORKLOAD_VCD)
+
+# make power-estimate STAGE=4_place|5_cts|6_route|final, and for the final layout
+# SPEF=FILE to take an extracted SPEF in place of the global-route estimate
+STAGE ?=
+SPEF ?=
+POWER_SCOPE ?= $(BENCH_TOP)/dut
+POWER_HOOK := tools/hooks/power_activity.tcl
+power_estimate = POWER_STAGE=$(STAGE) POWER_SPEF=$(SPEF) POWER_VCD=$(WORKLOAD_VCD) POWER_SCOPE=$(POWER_SCOPE) \
+                 POWER_GLITCH=$(1) POWER_HOOK=$(abspath $(POWER_HOOK)) FLOW_BUILD=$(BUILD) THREADS=$(THREADS) \
+                 SDC_FILE=$(SDC_FUNC) $(call layout_run,power_$(STAGE)$(2),scripts/power_estimate.tcl)
+power_total = grep -E '^POWER total [0-9.]+ mW' $(1) | awk '$$3 > 0 {found = 1} END {exit !found}' || \
+              { echo "$(1) holds no total"; exit 1; }
+
+power-estimate: $(WORKLOAD_VCD) | $(LOGS)
+	$(call power_estimate,0,)
+	@$(call power_total,$(BUILD)/reports/power_$(STAGE).rpt)
+
+glitch-estimate: $(WORKLOAD_VCD) | $(LOGS)
+	$(call power_estimate,1,_glitch)
+	@$(call power_total,$(BUILD)/reports/power_$(STAGE)_glitch.rpt)
