@@ -138,6 +138,7 @@ module messina_pac #(
   sample_fifo #(
     .WIDTH (BEAT_W)
   ) u_fifo (
+    .scan_en        (scan_en),
     .wr_clk         (clk_adc),
     .wr_rst_n       (rst_adc_sync_n),
     .wr_valid       (rxa_beat_valid),
@@ -402,6 +403,7 @@ module messina_pac #(
 
   // Register port
   reg_bridge u_bridge (
+    .scan_en    (scan_en),
     .clk_reg    (clk_reg),
     .rst_reg_n  (rst_reg_sync_n),
     .reg_req    (reg_req),

@@ -6,6 +6,7 @@
 // request until the core has finished the old one.
 
 module reg_bridge (
+  input  logic        scan_en,
   input  logic        clk_reg,
   input  logic        rst_reg_n,
   input  logic        reg_req,
@@ -98,12 +99,20 @@ module reg_bridge (
     end
   end
 
-  always_ff @(posedge clk_reg) begin
-    if (take_request) begin
-      request_we <= reg_we;
-      request_addr <= reg_addr;
-      request_wdata <= reg_wdata;
-    end
+  // Request word
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk     (clk_reg),
+    .enable  (take_request),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_we <= reg_we;
+    request_addr <= reg_addr;
+    request_wdata <= reg_wdata;
   end
 
   // Request level into clk_core
@@ -141,15 +150,32 @@ module reg_bridge (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (take_command) begin
-      cmd_we <= request_we;
-      cmd_addr <= request_addr;
-      cmd_wdata <= request_wdata;
-    end
-    if (cmd_done) begin
-      reply_word <= cmd_rdata;
-    end
+  // Command and reply words
+  logic command_clk;
+  logic reply_clk;
+
+  clock_gate u_command_gate (
+    .clk     (clk_core),
+    .enable  (take_command),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  clock_gate u_reply_gate (
+    .clk     (clk_core),
+    .enable  (cmd_done),
+    .scan_en (scan_en),
+    .gclk    (reply_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_we <= request_we;
+    cmd_addr <= request_addr;
+    cmd_wdata <= request_wdata;
+  end
+
+  always_ff @(posedge reply_clk) begin
+    reply_word <= cmd_rdata;
   end
 
 endmodule

@@ -7,6 +7,7 @@
 module sample_fifo #(
   parameter int WIDTH = 32
 ) (
+  input  logic             scan_en,
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_valid,
@@ -27,7 +28,7 @@ module sample_fifo #(
   localparam int LEVEL_STAGES = 2;
   localparam int POINTER_STAGES = LEVEL_STAGES + 1;
 
-  logic [WIDTH-1:0] entry [DEPTH];
+  logic [WIDTH-1:0] entry_word [DEPTH];
 
   logic [3:0] write_pointer;
   logic [3:0] write_pointer_next;
@@ -112,11 +113,23 @@ module sample_fifo #(
     end
   end
 
-  // Entries
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      entry[write_pointer[2:0]] <= wr_data;
+  // Entries, each on its own gated clock
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_gate (
+      .clk     (wr_clk),
+      .enable  (push && write_pointer[2:0] == 3'(i)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= wr_data;
     end
+
+    assign entry_word[i] = word;
   end
 
   // Read side
@@ -196,7 +209,7 @@ module sample_fifo #(
   // Accepted word
   always_ff @(posedge rd_clk) begin
     if (pop) begin
-      rd_data <= entry[read_pointer[2:0]];
+      rd_data <= entry_word[read_pointer[2:0]];
     end
   end
 
