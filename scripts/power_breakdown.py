@@ -23,7 +23,38 @@ def fail(message):
     sys.exit(1)
 
 
+def read_def(path):
+    cells = {}
+    section = None
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS"):
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
+                section = None
+                continue
+            if section == "COMPONENTS" and words[0] == "-":
+                cells[words[1].replace("\\", "")] = (words[2], {})
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1].replace("\\", "")
+                for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line):
+                    instance = instance.replace("\\", "")
+                    if instance != "PIN" and instance in cells:
+                        cells[instance][1][pin] = net
+    if not cells:
+        fail(f"no component read from {path}")
+    return cells
+
+
 def read_netlist(path):
+    if path.endswith(".def"):
+        return read_def(path)
     text = open(path).read()
     cells = {}
     pattern = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\?\S+)\s*\((.*?)\);", re.M | re.S)
@@ -175,7 +206,7 @@ def table(title, rows, total):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("instances", help="per-instance power table of the sign-off run")
-    parser.add_argument("netlist", help="final netlist")
+    parser.add_argument("netlist", help="netlist of the layout, Verilog or DEF")
     parser.add_argument("--spef", help="parasitics, for the wire capacitance of a bus")
     parser.add_argument("--bus", help="pattern of the flops that drive the bus")
     args = parser.parse_args()
