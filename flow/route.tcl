@@ -63,6 +63,38 @@ repair_antennas -ratio_margin 30
 detailed_placement
 check_placement -verbose
 
+# Diodes against padded cells
+# The legalizer keeps a padded cell's free sites only while it places that cell, so a new
+# diode can land against a scan flop. Such a cell is placed again, which moves it clear.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set padding_gap [expr {$yield_padding_sites * $site_width}]
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+    lappend diodes [$inst getBBox]
+  }
+}
+set replaced 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $yield_padded_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach diode $diodes {
+    if {[$diode yMin] == [$box yMin] && [$diode xMax] > [$box xMin] - $padding_gap
+        && [$diode xMin] < [$box xMax] + $padding_gap} {
+      $inst setPlacementStatus NONE
+      incr replaced
+      break
+    }
+  }
+}
+if {$replaced > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+puts "ROUTE [llength $diodes] diodes, $replaced padded cells placed again clear of them"
+
 # Trunk guides
 # The global router leaves a trunk inside one routing cell free to take any layer, so its guides
 # on other layers are moved up to the trunk layers.
