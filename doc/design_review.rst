@@ -193,10 +193,12 @@ selected by ``+test=NAME``.
        about 12,000 µm² at 508 gates, and each gate-to-buffer net would count
        as a clock trunk on Metal4 and Metal5.
      - low
-     - The tree is built on the gated nets that drive more than a leaf's
-       fanout, so each slot gate drives its six flops directly, and a net that
-       reaches a clock gate counts as a leaf.
-     - Clock report and yield report of each release 1.1 run
+     - A net that reaches a clock gate counts as a leaf. Slot gates that drove
+       their six flops alone, tried in run r12, broke the clock slew limit
+       (343 ps against 150 ps) and cost 2.9 mW in the flow's estimate, so each
+       slot gate keeps its buffer, and the area and the 508 short trunks are
+       counted in the plan.
+     - Runs r12 and r13: sign-off clock check, clock report and yield report
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

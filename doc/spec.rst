@@ -713,10 +713,13 @@ accept would load a cycle late after a bubble and add its result into the wrong
 lag.
 
 There are 4 x 127 = 508 slot gates. Each drives the six flops of one slot, I
-and Q, directly, since six clock pins are within one leaf's fanout. Its clock
-pin takes the place of six flop clock pins on the clk_core tree. A gate's enable
-comes from ``u_code`` across the lane region, and it has most of the cycle,
-because it leaves the pointer's flops and passes only a decoder.
+and Q, through one buffer of the tree, which switches only when the slot is
+written. Its clock pin takes the place of six flop clock pins on the clk_core
+tree. A slot's I and Q flops sit beside different trees, so a gate that drove
+them alone saw slow edges (run r12), and the buffer costs about 12,000 µm² and
+one short clock trunk a slot. A gate's enable comes from ``u_code`` across the
+lane region, and it has most of the cycle, because it leaves the pointer's
+flops and passes only a decoder.
 
 Floorplan
 ---------

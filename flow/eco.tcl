@@ -22,6 +22,7 @@ foreach net [$block getNets] {
     lappend trunk_nets [$net getName]
   }
 }
+set router_options {}
 if {[info exists env(ROUTE_HOOK)] && $env(ROUTE_HOOK) ne ""} {
   source $env(ROUTE_HOOK)
 }
@@ -160,7 +161,7 @@ if {[llength $off_trunks] > 0} {
   set_placement_padding -masters $yield_padded_masters -left 0 -right 0
   filler_placement $fill_cells
   global_connect
-  detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+  detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
     -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 }
 
@@ -264,7 +265,7 @@ for {set round 1} {$round <= $spacing_rounds} {incr round} {
   }
   global_route -end_incremental
   move_trunk_guides $block $trunk_nets $yield_trunk_layers
-  detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+  detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
     -output_drc $report_dir/6_eco_drc.rpt -verbose 1
   foreach fence $fences {
     odb::dbObstruction_destroy $fence

@@ -26,8 +26,10 @@ foreach net [$block getNets] {
 }
 puts "ROUTE [llength $trunk_nets] clock trunk nets"
 
-# Trunk layers from a hook
-# The router's own per-net layer setting keeps trunks on their layers, and the make flow may name a hook that sets it.
+# Trunk layers and router options from a hook
+# The router's own per-net layer setting keeps trunks on their layers, and the make flow may
+# name a hook that sets it and the router's options.
+set router_options {}
 if {[info exists env(ROUTE_HOOK)] && $env(ROUTE_HOOK) ne ""} {
   source $env(ROUTE_HOOK)
 }
@@ -123,7 +125,7 @@ set_placement_padding -masters $yield_padded_masters -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 
-detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
   -output_drc $report_dir/6_route_drc.rpt -verbose 1
 
 save_stage 6_route
