@@ -111,6 +111,50 @@ proc is_sync_first {inst domain} {
   return [expr {[clock_root $clock] ne $domain}]
 }
 
+# Synchronizer stage ahead of the last
+# A first stage, or a stage behind one whose output goes straight on to a further flop of its
+# clock. Such a stage may feed that flop alone, so no chain leaves it for a lockup latch or a port.
+proc is_sync_stage {inst domain {depth 0}} {
+  if {[is_sync_first $inst $domain]} {
+    return 1
+  }
+  set source [data_source [$inst findITerm D]]
+  if {$depth >= 4 || $source eq "NULL" || [string match "*dbBTerm*" $source]} {
+    return 0
+  }
+  set driver [$source getInst]
+  if {[$driver findITerm CLK] eq "NULL" || [[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+    return 0
+  }
+  return [is_sync_stage $driver $domain [expr {$depth + 1}]]
+}
+
+proc is_sync_inner {inst domain} {
+  if {[is_sync_first $inst $domain]} {
+    return 1
+  }
+  if {![is_sync_stage $inst $domain]} {
+    return 0
+  }
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]] && $pin eq "A"} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {$pin eq "D" && [$load findITerm CLK] ne "NULL" && [clock_root [$load findITerm CLK]] eq $domain} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -181,15 +225,15 @@ proc remove_driver {net} {
   }
 }
 
-# A segment's path with a flop that is no synchronizer's first stage moved to its end
+# A segment's path with a flop that is no synchronizer stage ahead of the last moved to its end
 proc end_off_sync_first {path domain chain} {
   for {set index [expr {[llength $path] - 1}]} {$index >= 0} {incr index -1} {
-    if {![is_sync_first [lindex $path $index] $domain]} {
+    if {![is_sync_inner [lindex $path $index] $domain]} {
       break
     }
   }
   if {$index < 0} {
-    scan_fail "chain $chain: every $domain flop of the chain is a synchronizer's first stage"
+    scan_fail "chain $chain: every $domain flop of the chain is a synchronizer stage ahead of the last"
   }
   set tail [lindex $path $index]
   return [concat [lreplace $path $index $index] [list $tail]]
@@ -237,7 +281,8 @@ proc stitch_scan_chains {chain_count latch_master report} {
     # Every chain starts and ends on a clk_core flop, so the scan ports are timed against
     # clk_core in every mode. The other domains' segments go into the clk_core path where
     # it passes nearest to them. A flop that hands the chain to another domain or to
-    # scan_out must not be a synchronizer's first stage, whose output may feed nothing else.
+    # scan_out must not be a synchronizer stage ahead of the last, whose output may feed
+    # nothing else.
     set segments {}
     foreach inst $members {
       dict lappend segments [dict get $domain_of $inst] $inst
@@ -258,7 +303,7 @@ proc stitch_scan_chains {chain_count latch_master report} {
       lassign [centre [lindex $others 0]] x0 y0
       set best ""
       for {set index 0} {$index < [llength $core_path] - 1} {incr index} {
-        if {[is_sync_first [lindex $core_path $index] clk_core]} {
+        if {[is_sync_inner [lindex $core_path $index] clk_core]} {
           continue
         }
         lassign [centre [lindex $core_path $index]] x y

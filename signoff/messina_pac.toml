@@ -88,7 +88,7 @@ reason = "request, acknowledge and busy levels of the four-phase register handsh
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.entry"]
+from = ["u_fifo.entry[*].word"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
