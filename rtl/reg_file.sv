@@ -211,9 +211,14 @@ module reg_file #(
 
   // Command completion and CIR requests. The bridge holds cmd_addr until the next command,
   // so it serves as the held cir_lag.
+  localparam int CODE_SELECT = 12;
+
   logic         done_q;
   logic [31:0]  read_word;
   logic [255:0] code_words;
+  logic [19:0]  read_decode;
+  logic [19:0]  read_select;
+  logic         select_clk;
 
   assign code_words = {2'b00, code};
   assign cir_lag = cmd_addr[8:0];
@@ -232,23 +237,47 @@ module reg_file #(
     end
   end
 
+  // Read select
+  // The reply word is taken in the command's second cycle, and cmd_addr holds still from
+  // the first, so the select is decoded and registered in the first cycle. Registers 0x000
+  // to 0x00B take one select each, the eight code words the rest.
+  for (genvar a = 0; a < CODE_SELECT; a++) begin : g_register_select
+    assign read_decode[a] = cmd_addr == 12'(a);
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_code_select
+    assign read_decode[CODE_SELECT+w] = is_code && cmd_addr[2:0] == 3'(w);
+  end
+
+  clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (cmd_valid),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    read_select <= read_decode;
+  end
+
+  // Read multiplexer
   always_comb begin
-    case (cmd_addr)
-      ADDR_ID:        read_word = ID_WORD;
-      ADDR_CTRL:      read_word = {29'd0, single, 2'b00};
-      ADDR_STATUS:    read_word = {window_count, 11'd0, noise_valid, rejected_flag, input_lost_flag,
-                                   overrun_flag, running};
-      ADDR_WIN_LEN:   read_word = {26'd0, win_len};
-      ADDR_THR_MIN:   read_word = {16'd0, thr_min};
-      ADDR_THR_SCALE: read_word = {24'd0, thr_scale};
-      ADDR_FP_SPAN:   read_word = {23'd0, fp_span};
-      ADDR_EVENT:     read_word = event_word;
-      ADDR_NOISE:     read_word = {16'd0, noise};
-      ADDR_THRESHOLD: read_word = {16'd0, threshold};
-      ADDR_ACCEPTED:  read_word = accepted_count;
-      ADDR_MISSED:    read_word = {16'd0, missed_count};
-      default:        read_word = is_code ? code_words[32*cmd_addr[2:0] +: 32] : 32'd0;
-    endcase
+    read_word = {32{read_select[ADDR_ID]}} & ID_WORD;
+    read_word |= {32{read_select[ADDR_CTRL]}} & {29'd0, single, 2'b00};
+    read_word |= {32{read_select[ADDR_STATUS]}} & {window_count, 11'd0, noise_valid, rejected_flag,
+                                                   input_lost_flag, overrun_flag, running};
+    read_word |= {32{read_select[ADDR_WIN_LEN]}} & {26'd0, win_len};
+    read_word |= {32{read_select[ADDR_THR_MIN]}} & {16'd0, thr_min};
+    read_word |= {32{read_select[ADDR_THR_SCALE]}} & {24'd0, thr_scale};
+    read_word |= {32{read_select[ADDR_FP_SPAN]}} & {23'd0, fp_span};
+    read_word |= {32{read_select[ADDR_EVENT]}} & event_word;
+    read_word |= {32{read_select[ADDR_NOISE]}} & {16'd0, noise};
+    read_word |= {32{read_select[ADDR_THRESHOLD]}} & {16'd0, threshold};
+    read_word |= {32{read_select[ADDR_ACCEPTED]}} & accepted_count;
+    read_word |= {32{read_select[ADDR_MISSED]}} & {16'd0, missed_count};
+    for (int w = 0; w < 8; w++) begin
+      read_word |= {32{read_select[CODE_SELECT+w]}} & code_words[32*w +: 32];
+    end
   end
 
   assign cmd_done = done_q || (cir_req && cir_valid);
