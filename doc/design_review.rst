@@ -8,7 +8,8 @@ corners, the clock and power plans, and the hazards of the design itself. Each
 finding got a fix in the plan and a test or run that covers it. Findings R1 to
 R9 came from the first pass, and S1 to S6 from a second pass over the revised
 plan. Release 1.1 changed the lanes' storage to cut power, and findings P1 to
-P5 come from the same review of that change.
+P5 come from the same review of that change. F1 and F2 come from a review of
+release 1.0 itself.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -199,6 +200,23 @@ selected by ``+test=NAME``.
        slot gate keeps its buffer, and the area and the 508 short trunks are
        counted in the plan.
      - Runs r12 and r13: sign-off clock check, clock report and yield report
+   * - F1
+     - The README named release 1.0 by a tag, which a clone of the repository
+       does not hold, so the claim could not be checked.
+     - low
+     - Releases are named by their commit in the README and the run records.
+     - README and run records r10 onward
+   * - F2
+     - The worst setup path of release 1.0 (+1.196 ns, slow corner) spent
+       1.121 ns in one ``sg13g2_nand2_2`` that drove the register file's read
+       multiplexer select from ``cmd_addr[0]``. In the first release 1.1
+       layout with every other change, run r14, the same path was again the
+       worst, at +0.783 ns.
+     - medium
+     - The read select is decoded and registered in the command's first cycle,
+       while ``cmd_addr`` holds still, and the reply is taken in the second.
+     - Run r15: the path before and after, and every bench run's register
+       reads
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

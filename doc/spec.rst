@@ -351,9 +351,13 @@ a new request.
 ``u_regfile`` holds the map given in the section "Registers" of the interface
 page and refuses configuration writes while ``RUNNING`` is high, so the code is
 stable from a START to the end of the drain. It holds the code (127 two-bit
-coefficients) for ``u_code`` and the negation constant for the lanes. For a CIR
-read it decodes the lag, waits for a free cycle of the bank's port B, reads both
-macros at the readout half and returns {Q, I}.
+coefficients) for ``u_code`` and the negation constant for the lanes. For a
+register read it decodes ``cmd_addr`` into a one-hot select of 20 bits (twelve
+registers and eight code words) in the command's first cycle and registers it,
+and the bridge takes the multiplexer's output as the reply in the second cycle,
+so no address decode stands in the multiplexer's path. For a CIR read it decodes
+the lag, waits for a free cycle of the bank's port B, reads both macros at the
+readout half and returns {Q, I}.
 
 Lag and index conventions
 -------------------------

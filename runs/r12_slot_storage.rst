@@ -110,7 +110,10 @@ Sign-off
            fail slew/func/typ_1p20V_25C: 342.56 ps (at most 150),
            u_lane3.g_slot[47].slot_i[2]$_SDFF_PP0_/CLK; 1410 of 7369 pins over
 
-Power, 63.02 mW, also missed the 62.7 mW goal.
+Power, 63.02 mW, also missed the 62.7 mW goal, which ``signoff/pending`` lists,
+and the record check found the figures changed from ``runs/signoff.csv``, as
+it must for a new layout. The verdict was SIGNOFF FAIL with 26 checks passed.
+DRC, LVS, routing, IR drop (static) and the mutant and coverage checks passed.
 
 Cause
 -----
