@@ -124,6 +124,39 @@ the workload run at the typical corner.
      - 0
      - 826,751
      - 78.36
+   * - `r12 <r12_slot_storage.rst>`_
+     - a56efe3
+     - sign-off FAIL: slot storage with slot gates driving their flops alone,
+       clock slew and setup misses
+     - -0.413
+     - -1.84
+     - 0.087
+     - 0
+     - 0
+     - 908,292
+     - 63.02
+   * - `r13 <r13_tree_buffers_gated_words.rst>`_
+     - e2a6db6
+     - sign-off FAIL on crossings: a buffer under every gate, gated FIFO and
+       bridge words
+     - 1.174
+     - 0
+     - 0.084
+     - 0
+     - 0
+     - 876,399
+     - 59.20
+   * - `r14 <r14_attempt_two_signoff.rst>`_
+     - 679dc86
+     - sign-off passes all checks but the record; register-read path again the
+       worst
+     - 0.783
+     - 0
+     - 0.088
+     - 0
+     - 0
+     - 882,560
+     - 59.27
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
