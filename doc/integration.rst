@@ -33,7 +33,7 @@ reserved tracks lie at y = 0.00 + k x 1.68 µm (k = 0 to 717), each 0.20 µm
 wide, 718 tracks in all. The block draws nothing on these tracks and keeps the
 wide-metal spacing (0.24 µm) from them with its grid straps. The abstract
 obstructs the rest of Metal5 shape by shape and leaves the reserved tracks open
-(abstract check, run r09: 0 of 718 tracks covered or crowded). A chip route on
+(abstract check, run r15: 0 of 718 tracks covered or crowded). A chip route on
 a reserved track must keep the kit's Metal5 width and spacing and must stay on
 the track across the whole block, since the tracks on either side are the
 block's. The chip must place the block on its own 0.42 µm Metal5 track grid, or
@@ -67,12 +67,17 @@ TopMetal2 with its own straps and vias. The macros' array supply is joined to
 ``VDD`` inside the block.
 
 The static IR drop limit is 3% of the supply on each rail, measured from the
-TopMetal1 pins. At the workload's power (78.4 mW at the typical corner) the
-block's own static drop is 2.30 mV on ``VDD`` and 2.23 mV on ``VSS``, 0.19% of
-the 1.2 V supply on each rail (run r09), computed by the sign-off command with
-ideal supplies on the 24 TopMetal1 pins of each net. The chip's grid up to these
-pins therefore has 2.81% of the supply left before the 3% is used up. The drop is static only, and no dynamic drop was
-analyzed.
+TopMetal1 pins. At the workload's power (59.4 mW at the typical corner) the
+block's own static drop is 2.40 mV on ``VDD`` and 1.83 mV on ``VSS``, at most
+0.20% of the 1.2 V supply (run r15), computed by the sign-off command with ideal
+supplies on the 24 TopMetal1 pins of each net. The chip's grid up to these pins
+therefore has 2.80% of the supply left before the 3% is used up. The drop is
+static only, and no dynamic drop was analyzed.
+
+The workload's power by the sign-off command is 59.36 mW at the typical corner,
+without glitches (run r15). The layout tool's estimate with cell delays puts the
+glitches at 14.0% of the energy, about 8.5 mW (run record r15), which the chip's
+supply budget should allow for.
 
 Clocks
 ------
@@ -101,7 +106,7 @@ block assumes no phase relation between them. ``clk_core`` must run faster than
 absorbs only the difference in phase.
 
 The clock trees start at the clock pins. The table gives the insertion delay
-from each pin to the flops' clock pins, from the clock report of run r09
+from each pin to the flops' clock pins, from the clock report of run r15
 (``make clock-report``, with the hand-off SPEF of each corner). The port budgets
 count from the mean of these arrivals, and the Liberty views give the arrivals
 at the port registers for each corner.
@@ -113,17 +118,17 @@ at the port registers for each corner.
      - Slow: insertion, spread (ns)
      - Fast: insertion, spread (ns)
    * - ``clk_core`` flops
-     - 1.959 to 2.132, 0.173
-     - 0.765 to 0.822, 0.057
+     - 1.963 to 2.107, 0.144
+     - 0.756 to 0.823, 0.067
    * - ``clk_core`` SRAM clock pins
-     - 1.776 to 1.810, 0.236 to 0.269 before the flops' mean
-     - 0.679 to 0.697, 0.104 to 0.122 before the flops' mean
+     - 1.816 to 1.911, 0.121 to 0.215 before the flops' mean
+     - 0.699 to 0.730, 0.068 to 0.099 before the flops' mean
    * - ``clk_adc``
-     - 1.388 to 1.440, 0.053
-     - 0.539 to 0.578, 0.039
+     - 1.254 to 1.350, 0.096
+     - 0.501 to 0.530, 0.029
    * - ``clk_reg``
-     - 0.741 to 0.753, 0.013
-     - 0.306 to 0.310, 0.004
+     - 0.863 to 0.885, 0.022
+     - 0.357 to 0.368, 0.011
 
 The SRAM clock pins are clocked ahead of the ``clk_core`` flops on purpose,
 which gives the macros' read path time and their inputs hold margin. The
@@ -134,12 +139,13 @@ Test clocks
 
 In shift (``scan_en`` and ``scan_mode`` high) the chip must drive all three
 clock pins from one test clock at up to 25 MHz, rising together at the pins.
-Five chains pass from one domain to another through lockup latches, and the
+Six chains pass from one domain to another through lockup latches, and the
 block's ``shift`` constraints time the three clocks as one clock with a common
 waveform. Every scan hop, each lockup hop and each scan port are then timed
-for setup and hold at the slow and fast corners (run r09: setup at least +17.4 ns at the slow corner, and hold at least +0.166 ns at
-``scan_in``, +0.220 ns at ``scan_out`` and +0.155 ns into a lockup latch at the
-fast corner, from ``make scan-timing``).
+for setup and hold at the slow and fast corners (run r15: setup at least
++17.49 ns at the slow corner, and hold at least +0.164 ns at ``scan_in``,
++0.224 ns at ``scan_out`` and +0.151 ns into a lockup latch at the fast corner,
+from ``make scan-timing``).
 
 Capture (``scan_en`` low, ``scan_mode`` high) should be clocked at the shift
 rate. Paths inside one domain are covered by the functional timing, whose
@@ -244,16 +250,16 @@ interface, setup from the slow view and hold from the fast one, with ideal
 edges and with 0.174 ns edges on both the clock and the data pin. A positive
 hold requirement is the time after the clock edge at the block's clock pin for
 which the chip must keep an input stable. A negative one leaves that much room
-before the edge. The table is generated from the views of run r10 by
+before the edge. The table is generated from the views of run r15 by
 ``make doc-figures``; the slow and fast views are estimates (section
 "Hand-off views").
 
 .. include:: port_requirements.rst
 
-Chain A and the through bus need at most 0.09 ns of hold at the pins at the
+Chain A and the through bus need at most 0.05 ns of hold at the pins at the
 fast corner, which the chip's launching flops on ``clk_adc`` meet once they are
 balanced to the block's insertion delay, as the budgets assume. The register
-port needs none. ``scan_in`` needs up to 0.45 ns, since the block's
+port needs none. ``scan_in`` needs up to 0.44 ns, since the block's
 ``clk_core`` flops are clocked about 0.8 ns after the pin at the fast corner.
 
 Through bus
@@ -275,9 +281,9 @@ The block has full scan with eight chains of about 1,000 flops, from
 every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Both are
 held low in functional mode.
 
-Each chain starts and ends on a ``clk_core`` flop. Five chains take in a
+Each chain starts and ends on a ``clk_core`` flop. Six chains take in a
 segment of ``clk_adc`` or ``clk_reg`` flops, entered and left through a lockup
-latch each way, so ten latches in all. The section "Test clocks" above gives how
+latch each way, so twelve latches in all (run r15). The section "Test clocks" above gives how
 shift and capture are to be clocked. A simulation of the final netlist shifts
 patterns through all eight chains (``make scan-sim``).
 
@@ -317,7 +323,7 @@ the sign-off reads, the SDC of each mode as one file (``messina_pac_func.sdc``
 and ``messina_pac_shift.sdc``), the yield-rules report and the report of the
 view check below. Each corner's Liberty and SPEF are written in a layout session
 of their own, so that no other corner's delays enter them. The abstract check
-runs on the LEF (run r09: 0 of 718 reserved tracks covered or crowded, no shape
+runs on the LEF (run r15: 0 of 718 reserved tracks covered or crowded, no shape
 on TopMetal2, 283 signal pins on their edges and layers).
 
 The slow and fast SPEF and Liberty views are estimates. The kit's extraction
@@ -334,7 +340,7 @@ arrival at the port registers, so a setup or hold requirement on an input
 includes the clock insertion delay. ``make views`` checks the Liberty against
 the block's flat timing at one point per interface, with the final layout,
 that corner's SPEF and the views' constraints, and fails on a difference over
-20 ps or 3%. Run r09 gave:
+20 ps or 3%. Run r15 gave:
 
 .. list-table::
    :header-rows: 1
@@ -348,51 +354,51 @@ that corner's SPEF and the views' constraints, and fails on a difference over
      - Difference (ps)
    * - Chain A input setup
      - slow
-     - ``rxa_q[5]``
-     - 0.3278
-     - 0.3275
-     - 0.3
+     - ``rxa_q[23]``
+     - 0.4748
+     - 0.4746
+     - 0.1
    * - Register input setup
      - slow
-     - ``reg_wdata[29]``
-     - 1.6109
-     - 1.6109
-     - -0.0
+     - ``reg_wdata[13]``
+     - 1.4862
+     - 1.4863
+     - -0.1
    * - Event clock to output, max
      - slow
-     - ``evt_data[17]``
-     - 3.1759
-     - 3.1762
-     - -0.3
+     - ``evt_data[14]``
+     - 3.2631
+     - 3.2619
+     - 1.2
    * - Through-bus clock to output, max
      - slow
-     - ``rxb_out[43]``
-     - 2.8124
-     - 2.8100
-     - 2.4
+     - ``rxb_out[29]``
+     - 2.7242
+     - 2.7218
+     - 2.5
    * - Chain A input hold
      - fast
      - ``rxa_valid``
-     - 0.0434
-     - 0.0434
-     - 0.0
+     - 0.0189
+     - 0.0188
+     - 0.1
    * - Through-bus input hold
      - fast
-     - ``rxb_in[38]``
-     - 0.0698
-     - 0.0698
-     - 0.0
+     - ``rxb_in[43]``
+     - 0.0242
+     - 0.0241
+     - 0.1
    * - Event clock to output, min
      - fast
      - ``evt_valid``
-     - 0.9516
-     - 0.9518
-     - -0.1
+     - 0.9199
+     - 0.9198
+     - 0.1
 
 The clock-to-output rows read the Liberty arc with the 5% derate that a chip-level
 session applies, late at the slow corner and early at the fast one. Before the
-derate the arcs are 3.025 ns (``evt_data[17]``), 2.679 ns (``rxb_out[43]``) and
-1.002 ns (``evt_valid``).
+derate the arcs are 3.108 ns (``evt_data[14]``), 2.595 ns (``rxb_out[29]``) and
+0.968 ns (``evt_valid``).
 
 The fast-corner input hold requirements in the table are what the chip must
 give beyond a zero input delay at the block's clock pin. The chip meets them by

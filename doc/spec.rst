@@ -558,13 +558,26 @@ The estimate leaves little margin, so the layout flow's own power estimate
 judges each step at placement and global route, and the clock trees and the
 repair steps are tuned by their power as well (run records r12 onward).
 
+The release 1.1 layout (run r15) draws 59.36 mW, 24.2% below release 1.0. Its
+sample slots take 0.82 mW, the clock-tree buffers 11.71 mW, the lanes' other
+flops with ``u_code`` 14.93 mW, the combinational logic 13.09 mW and the other
+buffers, most of them on the rotating code bus, 6.32 mW. Three steps beyond the
+plan got there. A buffer under every slot gate gave sharper and cheaper trees
+than gates that drove their flops alone (runs r12 and r13). The FIFO entries
+and the bridge's words are clocked only when written, and the register file's
+read select is registered (runs r13 to r15). Power recovery in the repair steps
+gave 0.05 mW for 0.70 ns of setup slack and is not used.
+
 The change moves no pipeline register and lengthens no cone. The terms take
 the rotating code and the samples straight from flops, as they took the code
 and the taps before. Their arrival times differ more than before, though,
 because the rotating code crosses the lane region while a slot sits beside its
-terms, and a term can then switch twice in an accept. The sign-off figure does
-not count this, so the glitch power of both releases is estimated by a
-simulation of the workload with cell delays and recorded beside it.
+terms, and a term can then switch several times in an accept. The sign-off
+figure does not count this, so the glitch power of both releases is estimated
+by a replay of the workload's clock edges with cell delays. It is 14.0% of the
+energy in release 1.1 against 4.8% in release 1.0 (8.5 against 3.3 mW, run
+records r13 and r15). Added to the sign-off figures, that leaves a cut of 16.9%
+rather than 24.2%.
 
 Clocks and modes
 ----------------
@@ -737,8 +750,9 @@ below gives the plan's estimate at 4 bits.
 
 Release 1.1 keeps that outline, which the die-area limit holds, and adds the
 slot gates, the rotating code and its reload multiplexers, the decoders and the
-group gates to it, about 41,000 µm² by the plan. It therefore starts at about
-53.6% rather than 52%. The floorplan check holds the frozen outline and reports
+group gates to it, with the gated FIFO and bridge words and the registered
+read select, 38,138 µm² more than at RTL freeze (774,527 µm² with scan flops in
+run r15). It therefore starts at 53.47% rather than 52%. The floorplan check holds the frozen outline and reports
 the starting utilization of the netlist that it is given.
 
 Metal5 runs east to west and is the only signal layer over a macro, because the
@@ -848,15 +862,15 @@ Chain B
      - Supplies
      - TopMetal1
 
-The picture below shows the placement of the final layout of run r09, each unit
+The picture below shows the placement of the final layout of run r15, each unit
 in its own colour, made by ``make doc-figures`` from the routed DEF. Synthesis
 leaves most gates unnamed, so the script gives such a gate the unit of the named
 cells that its nets reach. The data flow reads from the west: chain A's input
 stage and FIFO at the west pins, the four lanes from west to east above their
 banks, each bank's logic in the channel between its two macros, the search unit
 above the east end of the strip beside the event pins, and the register file at
-the north centre under the register port. Chain B's two stages sit at the west
-and east pins.
+the north centre under the register port, with ``u_code`` spread below it
+towards the lanes. Chain B's two stages sit at the west and east pins.
 
 .. image:: images/placement.png
    :width: 700
@@ -890,10 +904,10 @@ them, which is one rail in four. At the other rails the stack takes a short
 north-south Metal4 piece in its via stack. Via1 to Via3 lift the rail to Metal4,
 the piece runs 0.42 to 1.68 µm to the nearest place midway between reserved
 tracks that is clear of the other net's Metal5 straps, and Via4 and TopVia1
-stand there. Run r09 built 1,456 straight stacks and 4,375 stepped ones.
+stand there. Run r15 built 1,456 straight stacks and 4,375 stepped ones.
 
 A few short rails in the gaps between macro columns cross no TopMetal1 strap of
-their net. Each of these (121 in run r09) gets one stack at its middle, whose
+their net. Each of these (121 in run r15) gets one stack at its middle, whose
 Metal4 piece runs to the nearest Metal5 strap of its net (at most 14.7 µm) and
 lands in it with Via4. There is no other Metal4 in the grid, so Metal4 is left
 to signals and clock trunks. No pad sits on a reserved track.
@@ -997,17 +1011,17 @@ placement. The sample slots alone hold 4 x 127 x 2 x 3 = 3,048 flops at
 chains are stitched after a first global placement. The scan ports stand in the
 RTL with ``scan_out`` tied low, and the scan netlist rewires them. Each chain
 reaches its ``scan_out`` through an AND with ``scan_mode``, so the port stays low
-in functional mode, as in the RTL. At 3 bits there are 7,359 flops, so the
-chains hold 919 or 920 each.
+in functional mode, as in the RTL. At 3 bits there are 7,379 flops, so the
+chains hold 922 or 923 each.
 
 - Every chain starts and ends on a clk_core flop, so the scan ports are timed
   against clk_core. The flops of another domain in the chain form one segment,
   placed where the clk_core path passes nearest to them, with a lockup latch
-  (``sg13g2_dllrq_1``) at each change of domain. In run r09 five chains cross a
+  (``sg13g2_dllrq_1``) at each change of domain. In run r15 six chains cross a
   domain, with two latches each.
-- No chain leaves a synchronizer's first stage for ``scan_out`` or for another
-  domain, because that route would load the flop that must resolve
-  metastability.
+- No chain leaves a synchronizer stage ahead of the last for ``scan_out`` or for
+  another domain, because that route would load a flop that must resolve
+  metastability or pass it on.
 - Chain B's flops join the chains.
 - The clock gates' test enable is ``scan_en``.
 

@@ -157,6 +157,17 @@ the workload run at the typical corner.
      - 0
      - 882,560
      - 59.27
+   * - `r15 <r15_read_select.rst>`_
+     - 33c390b
+     - release 1.1 layout: all sign-off checks pass but the record and the
+       met goal's pending row; registered read select
+     - 1.004
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - 877,003
+     - 59.36
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.

@@ -23,6 +23,7 @@ UNITS = [
     ("FIFO and chain A input", ["#d62728"], ["u_fifo.", "u_rxa."]),
     ("Chain B stages", ["#c51b8a"], ["u_rxb.stage1_q", "u_rxb.stage2_q"]),
     ("Sequencer", ["#d4a500"], ["u_seq."]),
+    ("Rotating code", ["#17becf"], ["u_code."]),
 ]
 OTHER_COLOUR = "#9a9a9a"
 FILL_COLOUR = "#e3e3e3"
