@@ -469,7 +469,9 @@ the width of the FIFO, the sample storage and the trees. Trial synthesis counts 
 cells at 4 bits, and we then set it within 3 to 5 to come nearest to about
 31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,062 at
 5, so the block is built at 3 bits. The outline follows from that and is fixed
-at RTL freeze.
+at RTL freeze. Release 1.0 synthesized to 35,844 cells with 7,098 flops, and
+release 1.1 to 37,419 cells with 7,379 flops (run r15), well inside the ceiling
+of 62,000.
 
 Power
 -----

@@ -168,6 +168,17 @@ the workload run at the typical corner.
      - 0
      - 877,003
      - 59.36
+   * - `r16 <r16_release_1_1.rst>`_
+     - 1d654f9
+     - release 1.1: sign-off PASS with ``--record`` from a fresh clone, same
+       DEF as r15, views built, own checks pass
+     - 1.004
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - 877,003
+     - 59.36
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
