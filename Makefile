@@ -31,6 +31,7 @@ SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_FLOW) constraints/common.sdc constrain
 include tools/tools.mk
 
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
+        power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci signoff sim clean FORCE
 
 all: finish
@@ -205,6 +206,34 @@ power-breakdown: | $(LOGS)
 	  > $(BUILD)/reports/power_breakdown.rst
 	head -n 40 $(BUILD)/reports/power_breakdown.rst
 
+# Sign-off power with the glitch increment of the same layout: the layout tool's estimates
+# with and without glitches on the sign-off's typical SPEF. The goal is 80% of release 1.0's
+# 81.69 mW by the same measure.
+POWER_WITH_GLITCHES_GOAL := 65.35
+TYPICAL_SPEF := $(BUILD)/signoff/parasitics/typ_1p20V_25C.spef
+power_with_glitches = python3 scripts/power_with_glitches.py --signoff $(1) --plain $(2) --glitch $(3) \
+                      --goal $(POWER_WITH_GLITCHES_GOAL) --pending signoff/pending
+
+power-with-glitches: | $(LOGS)
+	@test -s $(TYPICAL_SPEF) || { echo "POWER-WITH-GLITCHES FAIL: no $(TYPICAL_SPEF)"; exit 1; }
+	$(MAKE) --no-print-directory power-estimate STAGE=final SPEF=$(TYPICAL_SPEF)
+	$(MAKE) --no-print-directory glitch-estimate STAGE=final SPEF=$(TYPICAL_SPEF)
+	$(call power_with_glitches,$(BUILD)/signoff/report.json,$(BUILD)/reports/power_final.rpt,$(BUILD)/reports/power_final_glitch.rpt) \
+	  | tee $(BUILD)/reports/power_with_glitches.rpt
+
+# The figure on bad inputs: a missing estimate, and an estimate whose energy line is cut
+power-with-glitches-probe:
+	mkdir -p $(PROBE_DIR)
+	sed '/^Energy:/ s/ J in / J over /' $(BUILD)/reports/power_final_glitch.rpt > $(PROBE_DIR)/unparsed_glitch.rpt
+	if $(call power_with_glitches,$(BUILD)/signoff/report.json,$(PROBE_DIR)/missing.rpt,$(BUILD)/reports/power_final_glitch.rpt) \
+	    > $(PROBE_DIR)/power_missing.out; then echo "power-with-glitches-probe: passed a missing report"; exit 1; fi
+	if $(call power_with_glitches,$(BUILD)/signoff/report.json,$(BUILD)/reports/power_final.rpt,$(PROBE_DIR)/unparsed_glitch.rpt) \
+	    > $(PROBE_DIR)/power_unparsed.out; then echo "power-with-glitches-probe: passed an unparsed total"; exit 1; fi
+	cat $(PROBE_DIR)/power_missing.out $(PROBE_DIR)/power_unparsed.out
+	grep -q "^POWER-WITH-GLITCHES FAIL: cannot read" $(PROBE_DIR)/power_missing.out
+	grep -q "^POWER-WITH-GLITCHES FAIL: .* holds no energy line" $(PROBE_DIR)/power_unparsed.out
+	@echo "power-with-glitches-probe: the figure fails both bad inputs"
+
 early: $(BUILD)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early
 
@@ -243,6 +272,7 @@ signoff: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	$(MAKE) --no-print-directory power-with-glitches || status=1; \
 	$(MAKE) --no-print-directory yield-report || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-timing || status=1; \
