@@ -104,6 +104,9 @@ set setup_margin 0.0
 # 0.065 ns tighter after extraction than the repair estimates
 set hold_margin 0.15
 
+# The ECO repairs hold once more on extracted parasitics, where only the margin itself is needed
+set eco_hold_margin 0.08
+
 # Routing
 set grt_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
@@ -152,6 +155,49 @@ proc load_stage {name {corners slow}} {
 proc save_stage {name} {
   write_db $::flow_build/$name.odb
   write_def $::flow_build/$name.def
+}
+
+# Extraction rules for a corner
+# The flow's rules hold typical metal only. The slow corner takes resistance and capacitance
+# 11% above them and the fast corner 11% below, the spread of the sign-off's RC corners.
+proc write_corner_rules {corner folder} {
+  set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+  set rules_file $folder/rcx_$corner.rules
+  set handle [open $::platform_dir/rcx_patterns.rules]
+  set rules_text [read $handle]
+  close $handle
+  set output [open $rules_file w]
+  set section ""
+  set rows 0
+  foreach line [split $rules_text \n] {
+    regexp {^Metal \d+ (\w+)} $line -> section
+    set words [regexp -all -inline {\S+} $line]
+    set numeric [expr {[llength $words] == 4}]
+    foreach word $words {
+      if {![string is double -strict $word]} {
+        set numeric 0
+      }
+    }
+    if {$numeric} {
+      # Table row: distance, coupling, fringe and resistance, or three distances and a
+      # resistance in the resistance tables
+      lassign $words distance coupling fringe resistance
+      if {$section ne "RESOVER"} {
+        set coupling [expr {$coupling * $rc_scale}]
+        set fringe [expr {$fringe * $rc_scale}]
+      }
+      set resistance [expr {$resistance * $rc_scale}]
+      set line [format "%s %.6g %.6g %.6g" $distance $coupling $fringe $resistance]
+      incr rows
+    }
+    puts $output $line
+  }
+  close $output
+  if {$rows == 0} {
+    error "no table rows read from $::platform_dir/rcx_patterns.rules"
+  }
+  puts "RULES $rows rule rows scaled by $rc_scale into $rules_file"
+  return $rules_file
 }
 
 # Slack summary by clock

@@ -165,6 +165,106 @@ if {[llength $off_trunks] > 0} {
     -output_drc $report_dir/6_eco_drc.rpt -verbose 1
 }
 
+# Hold on extracted parasitics
+# The global-route estimate gives some long nets far more capacitance than extraction finds
+# (run r15: 111 against 63 fF behind the inverter that drives a bank 0 read address), so the
+# earlier repairs passed paths that the extracted fast corner then reads up to 0.17 ns tighter.
+# Each corner is extracted with its own rules and hold is repaired once more on them, in both
+# modes, with a margin that now needs no allowance for the estimate.
+set eco_dir $flow_build/eco
+file mkdir $eco_dir
+proc read_extracted {corners folder} {
+  foreach corner $corners {
+    set rules [write_corner_rules $corner $folder]
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $rules
+    write_spef $folder/$corner.spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $folder/$corner.spef
+  }
+}
+proc worst_hold {label} {
+  foreach corner {slow fast} {
+    set worst [worst_slack -min -corner $corner]
+    puts [format "ECO hold %s, %s corner: worst %.4f ns" $label $corner $worst]
+  }
+}
+
+read_extracted {slow fast} $eco_dir
+worst_hold "func before"
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+read_sdc -mode shift $shift_sdc_file
+set_propagated_clock [all_clocks]
+worst_hold "shift before"
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only the new and resized cells may move, and the padding holds for them.
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend added $inst
+  }
+}
+puts "ECO [llength $added] new or resized cells from the hold repair on extracted parasitics"
+
+# The legalizer keeps a padded cell's free sites only while it places that cell, so the new
+# buffers get padding of their own, which keeps them off the free sites of a locked scan flop.
+set_placement_padding -masters $yield_padded_masters -left $yield_padding_sites -right $yield_padding_sites
+if {[llength $added] > 0} {
+  set_placement_padding -instances $added -left $yield_padding_sites -right $yield_padding_sites
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set rerouted {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $rerouted} {
+      lappend rerouted [$net getName]
+    }
+  }
+}
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+move_trunk_guides $block $trunk_nets $yield_trunk_layers
+set_placement_padding -masters $yield_padded_masters -left 0 -right 0
+if {[llength $added] > 0} {
+  set_placement_padding -instances $added -left 0 -right 0
+}
+filler_placement $fill_cells
+global_connect
+if {[llength $added] > 0} {
+  detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -output_drc $report_dir/6_eco_drc.rpt -verbose 1
+}
+read_extracted {slow fast} $eco_dir
+worst_hold "shift after"
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+worst_hold "func after"
+
 # Trunk spacing
 # The router takes the trunk rule's spacing as a cost, and leaves a few neighbours of short trunk
 # pieces closer than the rule. The rule's spacing is made hard, and each such neighbour is routed

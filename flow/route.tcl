@@ -128,6 +128,79 @@ global_connect
 detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
   -output_drc $report_dir/6_route_drc.rpt -verbose 1
 
+# Antennas left after routing
+# A trunk keeps to Metal4 and Metal5, so the router has no higher layer for a bridge, and a
+# long run into a clock buffer can still break the antenna ratio. The diode repair leaves clock
+# nets alone, so such a buffer gets the next larger size, whose input has more gate area. Other
+# pins get a diode. New and resized cells are padded like the ECO's hold buffers, so that they
+# keep off a scan flop's free sites, and the changed nets are routed again.
+set larger_buffer {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                   sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_file $report_dir/6_route_antenna_round$round.rpt
+  set antenna_nets [check_antennas -report_file $antenna_file]
+  puts "ROUTE antenna round $round: $antenna_nets nets over the ratio"
+  if {$antenna_nets == 0} {
+    break
+  }
+  set violating {}
+  set pin ""
+  set handle [open $antenna_file]
+  foreach line [split [read $handle] \n] {
+    regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> pin
+    if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $violating} {
+      lappend violating $pin
+    }
+  }
+  close $handle
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  set resized 0
+  foreach name $violating {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger_buffer $master]} {
+      replace_cell $name [dict get $larger_buffer $master]
+      incr resized
+    }
+  }
+  repair_antennas -diode_only -ratio_margin 30
+  set added {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend added $inst
+    }
+  }
+  puts "ROUTE antenna round $round: $resized buffers resized, [expr {[llength $added] - $resized}] diodes"
+  set_placement_padding -masters $yield_padded_masters -left $yield_padding_sites -right $yield_padding_sites
+  if {[llength $added] > 0} {
+    set_placement_padding -instances $added -left $yield_padding_sites -right $yield_padding_sites
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set_placement_padding -masters $yield_padded_masters -left 0 -right 0
+  if {[llength $added] > 0} {
+    set_placement_padding -instances $added -left 0 -right 0
+  }
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -output_drc $report_dir/6_route_drc.rpt -verbose 1
+}
+
 save_stage 6_route
 
 set errors 0

@@ -187,46 +187,7 @@ if {$view_corner eq "slow"} {
 }
 
 # Extraction rules for the corner
-# The flow's rules hold typical metal only. The slow view takes resistance and capacitance
-# 11% above them and the fast view 11% below, the spread of the sign-off's RC corners.
-set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $view_corner]
-set base_rules $platform_dir/rcx_patterns.rules
-set rules_file $view_dir/rcx_$view_corner.rules
-set handle [open $base_rules]
-set rules_text [read $handle]
-close $handle
-set output [open $rules_file w]
-set section ""
-set rows 0
-foreach line [split $rules_text \n] {
-  regexp {^Metal \d+ (\w+)} $line -> section
-  set words [regexp -all -inline {\S+} $line]
-  set numeric [expr {[llength $words] == 4}]
-  foreach word $words {
-    if {![string is double -strict $word]} {
-      set numeric 0
-    }
-  }
-  if {$numeric} {
-    # Table row: distance, coupling, fringe and resistance, or three distances and a
-    # resistance in the resistance tables
-    lassign $words distance coupling fringe resistance
-    if {$section ne "RESOVER"} {
-      set coupling [expr {$coupling * $rc_scale}]
-      set fringe [expr {$fringe * $rc_scale}]
-    }
-    set resistance [expr {$resistance * $rc_scale}]
-    set line [format "%s %.6g %.6g %.6g" $distance $coupling $fringe $resistance]
-    incr rows
-  }
-  puts $output $line
-}
-close $output
-if {$rows == 0} {
-  puts "VIEWS-ERROR: no table rows read from $base_rules"
-  exit 1
-}
-puts "VIEWS $rows rule rows scaled by $rc_scale into $rules_file"
+set rules_file [write_corner_rules $view_corner $view_dir]
 
 # Parasitics
 set spef_file $handoff_dir/${design}_$view_corner.spef
