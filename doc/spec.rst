@@ -57,6 +57,10 @@ used only through their wrappers.
      - ``u_code``
      - clk_core
      - Rotating code, slot pointer and slot write enables, shared by the lanes
+   * - ``mf_track``
+     - ``u_track``
+     - clk_core
+     - Valid bits and tags of the lane pipeline, shared by the lanes
    * - ``acq_seq``
      - ``u_seq``
      - clk_core
@@ -101,14 +105,19 @@ Data flow
 .. code-block:: text
 
    rxa_* -> u_rxa -> u_fifo -> u_lane0..3 -> u_bank0..3 -> u_search -> evt_*
-                        |         ^    ^            |
-                      u_seq ------+  u_code         | CIR words
-                  (accept, lag, half,  ^            |
-                   symbol flags)       | code       |
-                                    u_regfile <-----+
-                                       ^
-                                       v
-                     reg_* <-----> u_bridge
+                        |        ^  ^  ^           ^    |
+                        |        |  |  +-- u_code  |    | CIR words
+                        v        |  |        ^     |    |
+                      u_seq -----+  |        |     |    |
+                 (accept, lag, half,|        | code|    |
+                  symbol flags)     |        |     |    |
+                        |        u_track ----|-----+    |
+                        +------> (valid bits,|tags)     |
+                                             |          |
+                                          u_regfile <---+
+                                             ^
+                                             v
+                          reg_* <-----> u_bridge
 
    rxb_in -> u_rxb stage 1 (west) ............ u_rxb stage 2 (east) -> rxb_out
 
@@ -189,16 +198,49 @@ each negation is added once per tree as a constant, the number of -1
 coefficients, which the register file computes when the code is written and
 which the rotation does not change. The 127 terms and the constant make 128
 rows, which need eleven levels of 3:2 compressors. We cut the tree where it is
-narrowest that timing allows, into three stages of three, four and four levels,
-and a final carry-propagate adder gives ``y_p`` in ``SAMPLE_W`` + 7 bits. The
-first stage gets only three levels because the rotating code bus takes up to
-1.5 ns. The library has no full-adder cell, so each compressor maps to XOR gates
-and majority logic.
+narrowest that timing allows, into three stages of four, four and three levels,
+and the final carry-propagate adder takes a fourth cycle of its own to give
+``y_p`` in ``SAMPLE_W`` + 7 bits. The library has no full-adder cell, so each
+compressor maps to XOR gates and majority logic.
 
-The lane's tag register loads on the accept, and each register after the slots
-loads on the valid bit that arrives with its data, not on the accept. The lane
-latency is therefore fixed at five cycles, as before, and a bubble delays no
-result.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Register
+     - After level
+     - Bits a tree at 3 bits
+     - Release 1.1
+   * - Stage 1
+     - 4
+     - 79
+     - 115, after level 3
+   * - Stage 2
+     - 8
+     - 23
+     - 30, after level 7
+   * - Stage 3
+     - 11
+     - 15
+     - 15
+   * - Result
+     - final adder
+     - 10
+     - 10
+
+The eight trees therefore hold 936 stage flops rather than 1,280. The first
+stage takes the rotating code from ``u_code`` across the lane region, up to
+about 1.5 ns after the clock, and still has room for a fourth level (section
+"Timing budgets").
+
+The valid bits and tags of the lane pipeline are the same in all four lanes,
+because the lanes take their accepts together, so one copy in ``u_track``
+carries them. Its tag register loads on the accept, and each later tag register
+and each lane's stage gate loads on the valid bit that arrives with its data,
+not on the accept. The lane latency is therefore fixed at five cycles, as
+before, and a bubble delays no result. Each bank takes its read and result
+tags from ``u_track``, which sits above the middle of the macro strip beside
+``u_seq``.
 
 Window sequencing
 ~~~~~~~~~~~~~~~~~
@@ -470,8 +512,9 @@ cells at 4 bits, and we then set it within 3 to 5 to come nearest to about
 31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,062 at
 5, so the block is built at 3 bits. The outline follows from that and is fixed
 at RTL freeze. Release 1.0 synthesized to 35,844 cells with 7,098 flops, and
-release 1.1 to 37,419 cells with 7,379 flops (run r15), well inside the ceiling
-of 62,000.
+release 1.1 to 37,419 cells with 7,379 flops (run r15), and the plan of release
+1.2 to about 36,830 cells with 6,855 flops (trial synthesis, run record r17),
+well inside the ceiling of 62,000.
 
 Power
 -----
@@ -570,16 +613,67 @@ and the bridge's words are clocked only when written, and the register file's
 read select is registered (runs r13 to r15). Power recovery in the repair steps
 gave 0.05 mW for 0.70 ns of setup slack and is not used.
 
-The change moves no pipeline register and lengthens no cone. The terms take
-the rotating code and the samples straight from flops, as they took the code
-and the taps before. Their arrival times differ more than before, though,
-because the rotating code crosses the lane region while a slot sits beside its
-terms, and a term can then switch several times in an accept. The sign-off
+Release 1.1 moved no pipeline register, but it lengthened the first tree
+stage's cone by the code bus. The terms take the rotating code from ``u_code``
+across the lane region, 1 to 2.5 ns after the clock, while a slot sits beside
+its terms, and a term can then switch several times in an accept. The sign-off
 figure does not count this, so the glitch power of both releases is estimated
 by a replay of the workload's clock edges with cell delays. It is 14.0% of the
 energy in release 1.1 against 4.8% in release 1.0 (8.5 against 3.3 mW, run
 records r13 and r15). Added to the sign-off figures, that leaves a cut of 16.9%
 rather than 24.2%.
+
+Release 1.2 is judged with glitches counted. ``scripts/power_with_glitches.py``
+adds to the sign-off figure the glitch increment of the same final layout,
+which is the layout flow's estimate with glitches minus its estimate without
+them, on the sign-off's typical SPEF and the workload's activity. The goal is
+65.35 mW, 80% of release 1.0's 81.69 mW by the same measure, and the sign-off
+figure must stay within 62.7 mW.
+
+The code bus costs release 1.1 its buffers (most of the 6.32 mW of other
+buffers), the switching of about 92 pF of wire, and most of its glitch power.
+We weighed ways of giving the terms their coefficients from nearby against the
+flops and clock trees that they add, each as a trial layout with the flow's
+estimates at placement and after the clock tree (run record r17). A copy of
+the rotating code in every lane cut the glitch power by about a third and took
+the buffers off the bus, but its 762 flops and their trees cost more than
+that. A copy for each pair of lanes, or a floorplan that mixes the lanes, did
+no better. The first stage, though, had room for a fourth level behind the
+bus, and the lanes carried four equal copies of their valid bits and tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Trial, against release 1.1 (flow estimates after the clock tree, mW)
+     - Without glitches
+     - With glitches
+   * - Release 1.1
+     - 53.09
+     - 61.03
+   * - A rotating copy in every lane
+     - +4.75
+     - +1.85
+   * - A copy in every lane, stage registers after levels 4 and 8
+     - +1.65
+     - -0.62
+   * - A copy for each pair of lanes, registers after levels 4 and 8
+     - -2.03
+     - -2.24
+   * - One copy, registers after levels 4 and 8
+     - -3.86
+     - -4.88
+   * - One copy, registers after levels 4 and 8, one valid and tag pipeline
+     - -5.93
+     - -7.68
+
+Release 1.2 takes the last row. It keeps release 1.1's code bus, moves the
+first two tree registers to the narrower levels 4 and 8 (344 flops fewer), and
+carries the lanes' valid bits and tags once in ``u_track`` (180 flops fewer).
+The flow's estimate reads a flop's internal power about 30% below the
+sign-off's, so the sign-off figure should fall by a little more than the
+estimate's 5.9 mW, to about 52 to 54 mW, and by about 59 to 61 mW with
+glitches.
 
 Clocks and modes
 ----------------
@@ -1058,9 +1152,10 @@ All budgets are at the slow corner (1.08 V, 125 °C).
        a flop (address, enables and data) gets delay cells, and the channel
        must hold them.
    * - Lane tree stage
-     - About four compressor levels (two XORs each, about 0.9 ns a level). The
-       first stage has three, because the rotating code bus takes up to
-       1.5 ns.
+     - About four compressor levels (two XORs each, about 0.9 ns a level).
+       The first stage has four behind the rotating code bus, which takes up to
+       1.5 ns, and the third has three, with the final adder in a cycle of its
+       own.
    * - Chain A in
      - 8.012 - 3.2 - 0.25 = 4.56 ns to the first flop
    * - Chain B
