@@ -11,6 +11,7 @@
     "rtl/acq_seq.sv",
     "rtl/mf_tree.sv",
     "rtl/mf_code.sv",
+    "rtl/mf_track.sv",
     "rtl/mf_lane.sv",
     "rtl/acc_bank.sv",
     "rtl/peak_search.sv",

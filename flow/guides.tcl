@@ -104,6 +104,7 @@ proc guide_areas {block} {
   }
   dict set areas u_search [list [expr {$right - 380}] $strip_top $right [expr {$strip_top + 260}]]
   dict set areas u_seq [list [expr {$middle - 150}] $strip_top [expr {$middle + 150}] [expr {$strip_top + 150}]]
+  dict set areas u_track [list [expr {$middle - 150}] $strip_top [expr {$middle + 150}] [expr {$strip_top + 150}]]
   dict set areas u_regfile [list [expr {$middle - 300}] [expr {$top - $north_band}] [expr {$middle + 300}] $top]
   dict set areas u_code [list [expr {$middle - 200}] [expr {$top - $north_band - 120}] [expr {$middle + 200}] [expr {$top - $north_band + 60}]]
   dict set areas u_bridge [list [expr {$middle - 80}] [expr {$top - 60}] [expr {$middle + 80}] $top]

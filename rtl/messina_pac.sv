@@ -87,10 +87,14 @@ module messina_pac #(
   logic [8:0]                 cir_lag;
   logic                       cir_valid;
   logic [31:0]                cir_data;
-  logic [3:0]                 read_valid;
-  logic [10:0]                read_tag [4];
-  logic [3:0]                 result_valid;
-  logic [10:0]                result_tag [4];
+  logic                       beat_valid;
+  logic                       stage1_valid;
+  logic                       stage2_valid;
+  logic                       stage3_valid;
+  logic                       read_valid;
+  logic [10:0]                read_tag;
+  logic                       result_valid;
+  logic [10:0]                result_tag;
   logic signed [SAMPLE_W+6:0] result_i [4];
   logic signed [SAMPLE_W+6:0] result_q [4];
   logic [3:0]                 bank_cir_valid;
@@ -193,25 +197,39 @@ module messina_pac #(
     .group_open   (group_open)
   );
 
+  // Lane valid bits and tags
+  mf_track u_track (
+    .clk          (clk_core),
+    .rst_n        (rst_core_sync_n),
+    .scan_en      (scan_en),
+    .in_valid     (lane_valid),
+    .in_tag       (lane_tag),
+    .beat_valid   (beat_valid),
+    .stage1_valid (stage1_valid),
+    .stage2_valid (stage2_valid),
+    .stage3_valid (stage3_valid),
+    .read_valid   (read_valid),
+    .read_tag     (read_tag),
+    .result_valid (result_valid),
+    .result_tag   (result_tag)
+  );
+
   // Lanes
   mf_lane #(
     .SAMPLE_W (SAMPLE_W)
   ) u_lane0 (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
     .scan_en        (scan_en),
-    .in_valid       (lane_valid),
-    .in_tag         (lane_tag),
+    .beat_valid     (beat_valid),
+    .stage1_valid   (stage1_valid),
+    .stage2_valid   (stage2_valid),
+    .stage3_valid   (stage3_valid),
     .in_i           (lane_beat[0*SAMPLE_W+:SAMPLE_W]),
     .in_q           (lane_beat[1*SAMPLE_W+:SAMPLE_W]),
     .slot_write     (slot_write),
     .group_open     (group_open),
     .code           (code_rotated),
     .code_neg_count (code_neg_count),
-    .read_valid     (read_valid[0]),
-    .read_tag       (read_tag[0]),
-    .result_valid   (result_valid[0]),
-    .result_tag     (result_tag[0]),
     .result_i       (result_i[0]),
     .result_q       (result_q[0])
   );
@@ -220,20 +238,17 @@ module messina_pac #(
     .SAMPLE_W (SAMPLE_W)
   ) u_lane1 (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
     .scan_en        (scan_en),
-    .in_valid       (lane_valid),
-    .in_tag         (lane_tag),
+    .beat_valid     (beat_valid),
+    .stage1_valid   (stage1_valid),
+    .stage2_valid   (stage2_valid),
+    .stage3_valid   (stage3_valid),
     .in_i           (lane_beat[2*SAMPLE_W+:SAMPLE_W]),
     .in_q           (lane_beat[3*SAMPLE_W+:SAMPLE_W]),
     .slot_write     (slot_write),
     .group_open     (group_open),
     .code           (code_rotated),
     .code_neg_count (code_neg_count),
-    .read_valid     (read_valid[1]),
-    .read_tag       (read_tag[1]),
-    .result_valid   (result_valid[1]),
-    .result_tag     (result_tag[1]),
     .result_i       (result_i[1]),
     .result_q       (result_q[1])
   );
@@ -242,20 +257,17 @@ module messina_pac #(
     .SAMPLE_W (SAMPLE_W)
   ) u_lane2 (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
     .scan_en        (scan_en),
-    .in_valid       (lane_valid),
-    .in_tag         (lane_tag),
+    .beat_valid     (beat_valid),
+    .stage1_valid   (stage1_valid),
+    .stage2_valid   (stage2_valid),
+    .stage3_valid   (stage3_valid),
     .in_i           (lane_beat[4*SAMPLE_W+:SAMPLE_W]),
     .in_q           (lane_beat[5*SAMPLE_W+:SAMPLE_W]),
     .slot_write     (slot_write),
     .group_open     (group_open),
     .code           (code_rotated),
     .code_neg_count (code_neg_count),
-    .read_valid     (read_valid[2]),
-    .read_tag       (read_tag[2]),
-    .result_valid   (result_valid[2]),
-    .result_tag     (result_tag[2]),
     .result_i       (result_i[2]),
     .result_q       (result_q[2])
   );
@@ -264,20 +276,17 @@ module messina_pac #(
     .SAMPLE_W (SAMPLE_W)
   ) u_lane3 (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
     .scan_en        (scan_en),
-    .in_valid       (lane_valid),
-    .in_tag         (lane_tag),
+    .beat_valid     (beat_valid),
+    .stage1_valid   (stage1_valid),
+    .stage2_valid   (stage2_valid),
+    .stage3_valid   (stage3_valid),
     .in_i           (lane_beat[6*SAMPLE_W+:SAMPLE_W]),
     .in_q           (lane_beat[7*SAMPLE_W+:SAMPLE_W]),
     .slot_write     (slot_write),
     .group_open     (group_open),
     .code           (code_rotated),
     .code_neg_count (code_neg_count),
-    .read_valid     (read_valid[3]),
-    .read_tag       (read_tag[3]),
-    .result_valid   (result_valid[3]),
-    .result_tag     (result_tag[3]),
     .result_i       (result_i[3]),
     .result_q       (result_q[3])
   );
@@ -289,10 +298,10 @@ module messina_pac #(
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .scan_en         (scan_en),
-    .read_valid      (read_valid[0]),
-    .read_tag        (read_tag[0]),
-    .lane_valid      (result_valid[0]),
-    .lane_tag        (result_tag[0]),
+    .read_valid      (read_valid),
+    .read_tag        (read_tag),
+    .lane_valid      (result_valid),
+    .lane_tag        (result_tag),
     .lane_i          (result_i[0]),
     .lane_q          (result_q[0]),
     .cir_req         (cir_req && cir_lag[1:0] == 2'd0),
@@ -311,10 +320,10 @@ module messina_pac #(
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .scan_en         (scan_en),
-    .read_valid      (read_valid[1]),
-    .read_tag        (read_tag[1]),
-    .lane_valid      (result_valid[1]),
-    .lane_tag        (result_tag[1]),
+    .read_valid      (read_valid),
+    .read_tag        (read_tag),
+    .lane_valid      (result_valid),
+    .lane_tag        (result_tag),
     .lane_i          (result_i[1]),
     .lane_q          (result_q[1]),
     .cir_req         (cir_req && cir_lag[1:0] == 2'd1),
@@ -333,10 +342,10 @@ module messina_pac #(
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .scan_en         (scan_en),
-    .read_valid      (read_valid[2]),
-    .read_tag        (read_tag[2]),
-    .lane_valid      (result_valid[2]),
-    .lane_tag        (result_tag[2]),
+    .read_valid      (read_valid),
+    .read_tag        (read_tag),
+    .lane_valid      (result_valid),
+    .lane_tag        (result_tag),
     .lane_i          (result_i[2]),
     .lane_q          (result_q[2]),
     .cir_req         (cir_req && cir_lag[1:0] == 2'd2),
@@ -355,10 +364,10 @@ module messina_pac #(
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .scan_en         (scan_en),
-    .read_valid      (read_valid[3]),
-    .read_tag        (read_tag[3]),
-    .lane_valid      (result_valid[3]),
-    .lane_tag        (result_tag[3]),
+    .read_valid      (read_valid),
+    .read_tag        (read_tag),
+    .lane_valid      (result_valid),
+    .lane_tag        (result_tag),
     .lane_i          (result_i[3]),
     .lane_q          (result_q[3]),
     .cir_req         (cir_req && cir_lag[1:0] == 2'd3),

@@ -1,27 +1,23 @@
 // Matched-filter lane for one sample phase. Each accepted beat writes its I and Q sample
 // into the slot that the shared pointer names, and two compressor trees correlate the 127
 // slots with the rotating code, which meets each slot at its sample's age. Each later
-// stage loads on the valid bit that travels with its data, so a result and its tag leave
-// five cycles after in_valid whatever the gaps between beats.
+// stage loads on the shared valid bit that travels with its data.
 
 module mf_lane #(
   parameter int SAMPLE_W = 4
 ) (
   input  logic                       clk,
-  input  logic                       rst_n,
   input  logic                       scan_en,
-  input  logic                       in_valid,
-  input  logic [10:0]                in_tag,
+  input  logic                       beat_valid,
+  input  logic                       stage1_valid,
+  input  logic                       stage2_valid,
+  input  logic                       stage3_valid,
   input  logic [SAMPLE_W-1:0]        in_i,
   input  logic [SAMPLE_W-1:0]        in_q,
   input  logic [126:0]               slot_write,
   input  logic [15:0]                group_open,
   input  logic [253:0]               code,
   input  logic [6:0]                 code_neg_count,
-  output logic                       read_valid,
-  output logic [10:0]                read_tag,
-  output logic                       result_valid,
-  output logic [10:0]                result_tag,
   output logic signed [SAMPLE_W+6:0] result_i,
   output logic signed [SAMPLE_W+6:0] result_q
 );
@@ -31,30 +27,14 @@ module mf_lane #(
   localparam int GROUPS = 16;
   localparam int LINE_BITS = SLOTS * SAMPLE_W;
 
-  logic                 tag_clk;
   logic                 stage1_clk;
   logic                 stage2_clk;
   logic                 stage3_clk;
   logic                 result_clk;
   logic [LINE_BITS-1:0] slots_i;
   logic [LINE_BITS-1:0] slots_q;
-  logic                 beat_valid;
-  logic                 stage1_valid;
-  logic                 stage2_valid;
-  logic                 stage3_valid;
-  logic [10:0]          beat_tag;
-  logic [10:0]          stage1_tag;
-  logic [10:0]          stage2_tag;
-  logic [10:0]          stage3_tag;
 
   // Clock gates
-  clock_gate u_tag_gate (
-    .clk     (clk),
-    .enable  (in_valid),
-    .scan_en (scan_en),
-    .gclk    (tag_clk)
-  );
-
   clock_gate u_stage1_gate (
     .clk     (clk),
     .enable  (beat_valid),
@@ -116,45 +96,6 @@ module mf_lane #(
     assign slots_q[s*SAMPLE_W +: SAMPLE_W] = slot_q;
   end
 
-  // Beat tag
-  always_ff @(posedge tag_clk) begin
-    beat_tag <= in_tag;
-  end
-
-  // Valid bits
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      result_valid <= 1'b0;
-    end else begin
-      beat_valid <= in_valid;
-      stage1_valid <= beat_valid;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-      result_valid <= stage3_valid;
-    end
-  end
-
-  // Tags
-  always_ff @(posedge stage1_clk) begin
-    stage1_tag <= beat_tag;
-  end
-
-  always_ff @(posedge stage2_clk) begin
-    stage2_tag <= stage1_tag;
-  end
-
-  always_ff @(posedge stage3_clk) begin
-    stage3_tag <= stage2_tag;
-  end
-
-  always_ff @(posedge result_clk) begin
-    result_tag <= stage3_tag;
-  end
-
   // Compressor trees
   mf_tree #(
     .SAMPLE_W (SAMPLE_W)
@@ -181,9 +122,5 @@ module mf_lane #(
     .code_neg_count (code_neg_count),
     .result         (result_q)
   );
-
-  // The accumulate read leaves two stages ahead of the result
-  assign read_valid = stage2_valid;
-  assign read_tag = stage2_tag;
 
 endmodule

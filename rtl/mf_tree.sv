@@ -2,7 +2,7 @@
 // Each tap becomes the sample, its inverse or zero, with the sign bit flipped so that
 // every term is an unsigned SAMPLE_W-bit number and no sign extension enters the tree.
 // Full adders then take three bits of a column to two, level by level, until no column
-// holds more than two bits, with registers after levels 3, 7 and 11. The last stage adds
+// holds more than two bits, with registers after levels 4, 8 and 11. The last stage adds
 // the two rows, the count of -1 coefficients and the constant that undoes the sign flips.
 
 module mf_tree #(
@@ -21,8 +21,8 @@ module mf_tree #(
   localparam int TAPS = 127;
   localparam int COLUMNS = SAMPLE_W + 7;
   localparam int LEVELS = 11;
-  localparam int STAGE1_LEVEL = 3;
-  localparam int STAGE2_LEVEL = 7;
+  localparam int STAGE1_LEVEL = 4;
+  localparam int STAGE2_LEVEL = 8;
 
   // Shape tables hold one entry per level and column, with one extra column, always
   // empty, for the carries out of the top column
@@ -152,7 +152,7 @@ module mf_tree #(
         end
       end
 
-      // Stage registers after levels 3, 7 and 11
+      // Stage registers after levels 4, 8 and 11
       if (level == STAGE1_LEVEL) begin : g_stage1
         assign heap = stage1_heap;
       end else if (level == STAGE2_LEVEL) begin : g_stage2

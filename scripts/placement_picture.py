@@ -22,7 +22,7 @@ UNITS = [
     ("Register file and bridge", ["#9467bd"], ["u_regfile.", "u_bridge."]),
     ("FIFO and chain A input", ["#d62728"], ["u_fifo.", "u_rxa."]),
     ("Chain B stages", ["#c51b8a"], ["u_rxb.stage1_q", "u_rxb.stage2_q"]),
-    ("Sequencer", ["#d4a500"], ["u_seq."]),
+    ("Sequencer and lane valid bits", ["#d4a500"], ["u_seq.", "u_track."]),
     ("Rotating code", ["#17becf"], ["u_code."]),
 ]
 OTHER_COLOUR = "#9a9a9a"

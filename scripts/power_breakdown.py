@@ -144,7 +144,7 @@ def classify(name, cell, buffer_group):
     if STORAGE.match(cell):
         if LANE.match(name) and any(f".{word}" in name for word in STORAGE_NAMES):
             return "lane sample storage"
-        if LANE.match(name) or name.startswith("u_code."):
+        if LANE.match(name) or name.startswith(("u_code.", "u_track.")):
             return "lane other flops"
         return "other flops"
     if REPAIR_NAME.match(name) or cell.startswith("sg13g2_dlygate"):
