@@ -672,8 +672,10 @@ first two tree registers to the narrower levels 4 and 8 (344 flops fewer), and
 carries the lanes' valid bits and tags once in ``u_track`` (180 flops fewer).
 The flow's estimate reads a flop's internal power about 30% below the
 sign-off's, so the sign-off figure should fall by a little more than the
-estimate's 5.9 mW, to about 52 to 54 mW, and by about 59 to 61 mW with
-glitches.
+estimate's 5.9 mW, to about 52 to 54 mW, and to about 59 to 61 mW with
+glitches. Of the last step, most is the 180 flops and their tree leaves (about
+1.5 mW in the estimate), and the rest is within the spread between trial
+layouts.
 
 Clocks and modes
 ----------------
@@ -812,10 +814,10 @@ all flops shift in scan.
      - Enable
    * - Sample slot ``s`` of each lane (6 flops)
      - The slot pointer holds ``s``
-   * - Tag register of each lane, rotating code and slot pointer
+   * - Tag register in ``u_track``, rotating code and slot pointer
      - The accept
-   * - Each later pipeline stage in lanes and banks
-     - The valid bit that arrives with that stage's data
+   * - Each later pipeline stage in lanes, ``u_track`` and banks
+     - The valid bit from ``u_track`` that arrives with that stage's data
    * - ``u_search``
      - From the first beat of a last symbol to the event or miss
    * - Register groups
@@ -1156,6 +1158,14 @@ All budgets are at the slow corner (1.08 V, 125 °C).
        The first stage has four behind the rotating code bus, which takes up to
        1.5 ns, and the third has three, with the final adder in a cycle of its
        own.
+   * - Lane stage gate enable
+     - A valid bit from a ``u_track`` flop to the latch of up to 16 gates in
+       the lanes, up to about 1.5 mm away, in the whole cycle less the gate's
+       setup (up to 0.37 ns)
+   * - Bank read address
+     - ``read_tag`` from a ``u_track`` flop to the macros' port B address up
+       to about 1.25 mm away, through the read select and the pins' delay
+       cells, in the cycle less 0.22 ns and the 0.15 ns macro clock lead
    * - Chain A in
      - 8.012 - 3.2 - 0.25 = 4.56 ns to the first flop
    * - Chain B

@@ -186,8 +186,18 @@ proc read_extracted {corners folder} {
 }
 proc worst_hold {label} {
   foreach corner {slow fast} {
-    set worst [worst_slack -min -corner $corner]
-    puts [format "ECO hold %s, %s corner: worst %.4f ns" $label $corner $worst]
+    set parts {}
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      with_output_to_variable text {
+        report_checks -path_delay min -corner $corner -path_group $name -format end
+      }
+      if {![regexp {\s(-?\d+\.\d+)\s+\((MET|VIOLATED)\)} $text -> slack]} {
+        set slack none
+      }
+      lappend parts "$name $slack"
+    }
+    puts "ECO hold $label, $corner corner: [join $parts {, }] ns"
   }
 }
 
@@ -199,11 +209,17 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# Port nets keep the earlier repairs. A hold buffer on one lands rows away from its pin, and
+# the net then climbs to the north edge past the clock trunks there.
+set port_nets [get_nets -of_objects [get_ports *]]
+set_dont_touch $port_nets
 repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc -mode shift $shift_sdc_file
 set_propagated_clock [all_clocks]
 worst_hold "shift before"
 repair_timing -hold -hold_margin $eco_hold_margin
+unset_dont_touch $port_nets
 
 # Only the new and resized cells may move, and the padding holds for them.
 set added {}
@@ -343,6 +359,11 @@ for {set round 1} {$round <= $spacing_rounds} {incr round} {
   foreach miss $spacing_misses {
     lassign $miss trunk layer x1 y1 x2 y2 gap kind owner
     set name [expr {$kind eq "net" ? $owner : $trunk}]
+    # A neighbour that has come back twice is left in place, and the trunk moves instead,
+    # since no fence fits where the trunk's own metal stands on both sides of the piece.
+    if {$kind eq "net" && [llength [lsearch -all -exact $moved_before $owner]] >= 2} {
+      set name $trunk
+    }
     if {$name ni $rerouted} {
       lappend rerouted $name
     }
