@@ -83,8 +83,9 @@ proc data_source {iterm} {
     if {$driver eq "NULL" || [string match "*dbBTerm*" $driver]} {
       return $driver
     }
+    # Repair strings buffers and inverter pairs on a constant net too
     set master [[$driver getInst] getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
       return $driver
     }
     set iterm [[$driver getInst] findITerm A]
@@ -153,6 +154,27 @@ proc is_sync_inner {inst domain} {
     }
   }
   return 0
+}
+
+# The flop of its own clock that a synchronizer stage feeds, through buffers
+proc sync_next {inst domain} {
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]] && $pin eq "A"} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {$pin eq "D" && [$load findITerm CLK] ne "NULL" && [clock_root [$load findITerm CLK]] eq $domain} {
+        return $load
+      }
+    }
+  }
+  return ""
 }
 
 proc centre {inst} {
@@ -272,10 +294,43 @@ proc stitch_scan_chains {chain_count latch_master report} {
   set handle [open $report w]
   puts $handle "# chain position kind instance clock"
   set latches 0
+  set chain_of [dict create]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set members [lmap item [lrange $sorted $first $last] {lindex $item 0}]
+    foreach item [lrange $sorted $first $last] {
+      dict set chain_of [lindex $item 0] $chain
+    }
+  }
+
+  # A synchronizer stage ahead of the last joins the chain of the stage that it feeds, since
+  # its own chain could leave it only for a lockup latch or a port.
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved 0
+    foreach inst $flops {
+      set domain [dict get $domain_of $inst]
+      if {![is_sync_inner $inst $domain]} {
+        continue
+      }
+      set next [sync_next $inst $domain]
+      if {$next ne "" && [dict exists $chain_of $next] && [dict get $chain_of $next] != [dict get $chain_of $inst]} {
+        dict set chain_of $inst [dict get $chain_of $next]
+        incr moved
+      }
+    }
+    if {$moved == 0} {
+      break
+    }
+    puts "SCAN pass $pass: $moved synchronizer stages moved to the chain of their next stage"
+  }
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members {}
+    foreach item $sorted {
+      if {[dict get $chain_of [lindex $item 0]] == $chain} {
+        lappend members [lindex $item 0]
+      }
+    }
 
     # Domain segments
     # Every chain starts and ends on a clk_core flop, so the scan ports are timed against
@@ -292,18 +347,19 @@ proc stitch_scan_chains {chain_count latch_master report} {
     }
     set core_path [end_off_sync_first [u_path [dict get $segments clk_core]] clk_core $chain]
 
-    set others {}
+    # Each other domain's segment joins the clk_core path at a flop of its own, so that
+    # every hop runs between clk_core and one other domain, as the crossing constraints do.
+    set inserts [dict create]
     foreach domain [lsort [dict keys $segments]] {
-      if {$domain ne "clk_core"} {
-        lappend others {*}[end_off_sync_first [u_path [dict get $segments $domain]] $domain $chain]
+      if {$domain eq "clk_core"} {
+        continue
       }
-    }
-    set split ""
-    if {[llength $others] > 0} {
-      lassign [centre [lindex $others 0]] x0 y0
+      set segment [end_off_sync_first [u_path [dict get $segments $domain]] $domain $chain]
+      lassign [centre [lindex $segment 0]] x0 y0
       set best ""
+      set split ""
       for {set index 0} {$index < [llength $core_path] - 1} {incr index} {
-        if {[is_sync_inner [lindex $core_path $index] clk_core]} {
+        if {[dict exists $inserts $index] || [is_sync_inner [lindex $core_path $index] clk_core]} {
           continue
         }
         lassign [centre [lindex $core_path $index]] x y
@@ -314,11 +370,16 @@ proc stitch_scan_chains {chain_count latch_master report} {
         }
       }
       if {$split eq ""} {
-        scan_fail "chain $chain: no clk_core flop to hand the chain to another domain"
+        scan_fail "chain $chain: no clk_core flop to hand the chain to $domain"
       }
-      set order [concat [lrange $core_path 0 $split] $others [lrange $core_path [expr {$split + 1}] end]]
-    } else {
-      set order $core_path
+      dict set inserts $split $segment
+    }
+    set order {}
+    for {set index 0} {$index < [llength $core_path]} {incr index} {
+      lappend order [lindex $core_path $index]
+      if {[dict exists $inserts $index]} {
+        lappend order {*}[dict get $inserts $index]
+      }
     }
     set domains [concat clk_core [lsort [lsearch -all -inline -not [dict keys $segments] clk_core]]]
 
