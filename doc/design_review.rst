@@ -9,7 +9,10 @@ finding got a fix in the plan and a test or run that covers it. Findings R1 to
 R9 came from the first pass, and S1 to S6 from a second pass over the revised
 plan. Release 1.1 changed the lanes' storage to cut power, and findings P1 to
 P5 come from the same review of that change. F1 and F2 come from a review of
-release 1.0 itself.
+release 1.0 itself, and G1 to G4 from a review of release 1.1. For release 1.2
+a plan that gave every lane its own copy of the rotating code was reviewed
+first (C1 to C9), and trial layouts then replaced it by the plan that release
+1.2 carries, whose review gave T1 to T5.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -217,6 +220,139 @@ selected by ``+test=NAME``.
        while ``cmd_addr`` holds still, and the reply is taken in the second.
      - Run r15: the path before and after, and every bench run's register
        reads
+   * - G1
+     - Release 1.1's glitch power, from the flow's replay with cell delays, is
+       8.5 mW against 3.3 mW in release 1.0, so with glitches counted the cut
+       is 16.9% (81.69 to 67.88 mW), not the 20% that the release was for. The
+       specification also said that the change lengthened no cone.
+     - medium
+     - ``scripts/power_with_glitches.py`` adds the glitch increment to the
+       sign-off figure, with a goal of 65.35 mW. Trial layouts weighed code
+       copies against tree cuts, and release 1.2 moves the first two tree
+       registers and shares the lanes' valid bits and tags. The Power section
+       says what the code bus adds to the first stage.
+     - Run records r17 and r18: ``make power-with-glitches``
+   * - G2
+     - The fast-corner hold slack fell from +0.108 to +0.044 ns, at bank 0's
+       read address from the lane's tag register, and rested on the 0.15 ns
+       margin of the repairs, because the global-route estimate gave the
+       path's long net 111 fF where extraction finds 63 fF.
+     - low
+     - The ECO stage extracts both corners and repairs hold once more on the
+       extracted parasitics with a margin of 0.08 ns, port nets left out.
+     - Run r18: the path before and after, sign-off hold at the fast corner
+   * - G3
+     - The README listed power under the closed items while the figure with
+       glitches missed its goal.
+     - low
+     - The README lists the power job as open, with its figure, until
+       ``power_with_glitches_mw`` meets its goal.
+     - README
+   * - G4
+     - The README named release 1.1 by commit 1d654f9, but a clean checkout of
+       that commit fails the record check, because its ``runs/signoff.csv``
+       still held release 1.0's figures.
+     - low
+     - The release commit holds the figures that a ``--record`` run of the
+       candidate wrote, and a fresh clone of it is then signed off with
+       ``--release``.
+     - Release 1.2's hand-off run
+   * - C1
+     - The plan's power table for a code copy in every lane added up to less
+       than its rows, left out the 762 reload multiplexers and priced the
+       copies' flops and trees below the specification's own figures. Corrected,
+       it reached 60.8 to 65.4 mW with glitches against the 65.35 mW goal.
+     - high
+     - Trial layouts before any RTL, with the flow's estimates with and
+       without glitches. A copy in every lane cost 1.85 mW more than release
+       1.1, and the plan was dropped.
+     - Run record r17, trials A to C
+   * - C2
+     - A fourth compressor level ahead of the first register had no glitch
+       estimate, while the glitches start in that cone.
+     - medium
+     - Cuts after levels 3, 4 and 5 were laid out and estimated with glitches.
+       The fourth level gave fewer flops whose data pins glitch, and less
+       glitch power in all.
+     - Run record r17, trials A, B, C, G and J
+   * - C3
+     - A copy's bit drives the terms of two trees that the placer sets apart,
+       so it cannot sit beside all of them.
+     - medium
+     - Measured in trial A: the bus's buffers went, but the copies' flops and
+       their tree leaves cost more.
+     - Run record r17, trial A
+   * - C4
+     - The plan's flop counts for the lanes and the chain lengths were stale.
+     - low
+     - The specification gives release 1.2's counts from its synthesis.
+     - Run r18: synthesis and the scan shift simulation
+   * - C5
+     - The plan gave no cell count or starting utilization.
+     - low
+     - The sizing and floorplan sections give them for release 1.2.
+     - Run r18: floorplan check
+   * - C6
+     - The budget row put the final adder into the third stage, which would
+       make the lane four cycles long.
+     - low
+     - The final adder keeps its own cycle, as the RTL has it.
+     - Bench run ``workload``
+   * - C7
+     - Copies could differ by one rotation step after a core reset near a
+       clock edge or after a scan test, until the next reload.
+     - low
+     - No longer applies: release 1.2 keeps one rotating code in ``u_code``.
+     -
+   * - C8
+     - The copies' reload flag was a decode that could pulse across the die.
+     - low
+     - No longer applies: the reload stays inside ``u_code``.
+     -
+   * - C9
+     - The ports cannot show where the tree is cut, so a mutant that moves a
+       cut survives, and the flop saving is checked by nothing.
+     - low
+     - The specification gives the register widths a tree, and the run record
+       compares the synthesized flop count with them.
+     - Run r18: synthesis flop count
+   * - T1
+     - A first stage of four levels behind the code bus was shown to meet setup
+       only after the clock tree, with estimated wires. Release 1.1's figures
+       proved about +0.05 ns for it.
+     - medium
+     - The routed and extracted sign-off decides. The fallback is the first
+       register after level 3 and the second after level 8.
+     - Run r18: setup at the slow corner on the stage-1 registers
+   * - T2
+     - The trial record was missing, and the step from sharing the valid bits
+       and tags was larger than its 180 flops explain.
+     - medium
+     - Run record r17 gives every trial by stage and the breakdown. The Power
+       section says that the step is mostly the flops and their leaves, and
+       that the rest is within the spread between trials.
+     - Run record r17
+   * - T3
+     - The Scan, Clock gating and Floorplan sections still described release
+       1.1.
+     - low
+     - Updated from release 1.2's run.
+     - Run r18: scan shift simulation and floorplan check
+   * - T4
+     - The valid bits to 16 lane gates and ``read_tag`` to the far banks' read
+       address had no budget.
+     - low
+     - Two rows in Timing budgets.
+     - Run r18: setup and hold at both corners
+   * - T5
+     - A stage gate enable stuck at 1, in a lane or in ``u_track``, loads a
+       value that no later stage takes before it is overwritten, and a cut at
+       another level gives the same sums. Such mutants survive, and one stuck
+       shared enable would cost about 1.1 mW unseen.
+     - low
+     - Listed as equivalent at the ports. The flop count is compared with the
+       register widths. The clocked fraction of each gate is not checked.
+     - Mutant check in run r18
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

@@ -229,9 +229,11 @@ compressor maps to XOR gates and majority logic.
      - 10
 
 The eight trees therefore hold 936 stage flops rather than 1,280. The first
-stage takes the rotating code from ``u_code`` across the lane region, up to
-about 1.5 ns after the clock, and still has room for a fourth level (section
-"Timing budgets").
+stage takes the rotating code from ``u_code`` across the lane region. At the
+slow corner a code bit leaves its flop about 0.4 ns after the clock and
+reaches the far terms through up to three inverters about 1.85 ns later, and
+the term and four levels take about 3.4 ns more. The worst such path keeps
++0.805 ns (run r18), and it is the block's worst setup path.
 
 The valid bits and tags of the lane pipeline are the same in all four lanes,
 because the lanes take their accepts together, so one copy in ``u_track``
@@ -512,9 +514,8 @@ cells at 4 bits, and we then set it within 3 to 5 to come nearest to about
 31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,062 at
 5, so the block is built at 3 bits. The outline follows from that and is fixed
 at RTL freeze. Release 1.0 synthesized to 35,844 cells with 7,098 flops, and
-release 1.1 to 37,419 cells with 7,379 flops (run r15), and the plan of release
-1.2 to about 36,830 cells with 6,855 flops (trial synthesis, run record r17),
-well inside the ceiling of 62,000.
+release 1.1 to 37,419 cells with 7,379 flops (run r15), and release 1.2 to
+36,887 cells with 6,855 flops (run r18), well inside the ceiling of 62,000.
 
 Power
 -----
@@ -671,11 +672,63 @@ Release 1.2 takes the last row. It keeps release 1.1's code bus, moves the
 first two tree registers to the narrower levels 4 and 8 (344 flops fewer), and
 carries the lanes' valid bits and tags once in ``u_track`` (180 flops fewer).
 The flow's estimate reads a flop's internal power about 30% below the
-sign-off's, so the sign-off figure should fall by a little more than the
-estimate's 5.9 mW, to about 52 to 54 mW, and to about 59 to 61 mW with
-glitches. Of the last step, most is the 180 flops and their tree leaves (about
-1.5 mW in the estimate), and the rest is within the spread between trial
-layouts.
+sign-off's, so the sign-off figure was expected to fall by a little more than
+the estimate's 5.9 mW. Of the last step, most is the 180 flops and their tree
+leaves (about 1.5 mW in the estimate), and the rest is within the spread
+between trial layouts.
+
+The release 1.2 layout (run r18) draws 53.84 mW by the sign-off, 31.3% below
+release 1.0. The flow's estimate on the sign-off's typical SPEF gives 48.07 mW
+without glitches and 56.11 mW with them, so the glitch increment is 8.05 mW
+(14.3% of the energy) and the figure with glitches is 61.88 mW, 24.2% below
+release 1.0's 81.69 mW. The glitch power itself fell by only 0.5 mW against
+release 1.1, since the code bus still reaches the terms late and skewed. The
+cut comes from the flops and clock trees that no longer switch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group (mW, sign-off)
+     - Release 1.1 (r15)
+     - Release 1.2 (r18)
+     - Change
+   * - Sample slots
+     - 0.82
+     - 0.77
+     - -0.05
+   * - Clock-tree buffers
+     - 11.71
+     - 9.85
+     - -1.86
+   * - Lanes' other flops, with ``u_code`` and ``u_track``
+     - 14.93
+     - 11.14
+     - -3.79
+   * - Combinational logic
+     - 13.09
+     - 13.33
+     - +0.24
+   * - Other flops
+     - 6.35
+     - 6.34
+     - -0.01
+   * - Other buffers and delay cells
+     - 6.32
+     - 6.27
+     - -0.05
+   * - SRAM macros
+     - 4.78
+     - 4.77
+     - -0.01
+   * - Clock gates
+     - 1.36
+     - 1.36
+     - 0.00
+   * - Total
+     - 59.36
+     - 53.84
+     - -5.52
 
 Clocks and modes
 ----------------
@@ -850,8 +903,10 @@ Release 1.1 keeps that outline, which the die-area limit holds, and adds the
 slot gates, the rotating code and its reload multiplexers, the decoders and the
 group gates to it, with the gated FIFO and bridge words and the registered
 read select, 38,138 µm² more than at RTL freeze (774,527 µm² with scan flops in
-run r15). It therefore starts at 53.47% rather than 52%. The floorplan check holds the frozen outline and reports
-the starting utilization of the netlist that it is given.
+run r15). It therefore starts at 53.47% rather than 52%. Release 1.2 removes
+524 flops from the lanes and starts at 52.05% (741,825 µm² with scan flops, run
+r18). The floorplan check holds the frozen outline and reports the starting
+utilization of the netlist that it is given.
 
 Metal5 runs east to west and is the only signal layer over a macro, because the
 macros block Metal1 to Metal4. No signal can cross a macro from north to south,
@@ -960,7 +1015,7 @@ Chain B
      - Supplies
      - TopMetal1
 
-The picture below shows the placement of the final layout of run r15, each unit
+The picture below shows the placement of the final layout of run r18, each unit
 in its own colour, made by ``make doc-figures`` from the routed DEF. Synthesis
 leaves most gates unnamed, so the script gives such a gate the unit of the named
 cells that its nets reach. The data flow reads from the west: chain A's input
@@ -968,7 +1023,9 @@ stage and FIFO at the west pins, the four lanes from west to east above their
 banks, each bank's logic in the channel between its two macros, the search unit
 above the east end of the strip beside the event pins, and the register file at
 the north centre under the register port, with ``u_code`` spread below it
-towards the lanes. Chain B's two stages sit at the west and east pins.
+towards the lanes. ``u_seq`` and ``u_track`` sit above the middle gap of the
+strip, and part of ``u_track``'s tag logic is pulled into bank 2's channel,
+where the tags are read. Chain B's two stages sit at the west and east pins.
 
 .. image:: images/placement.png
    :width: 700
@@ -1002,10 +1059,10 @@ them, which is one rail in four. At the other rails the stack takes a short
 north-south Metal4 piece in its via stack. Via1 to Via3 lift the rail to Metal4,
 the piece runs 0.42 to 1.68 µm to the nearest place midway between reserved
 tracks that is clear of the other net's Metal5 straps, and Via4 and TopVia1
-stand there. Run r15 built 1,456 straight stacks and 4,375 stepped ones.
+stand there. Run r18 built 1,456 straight stacks and 4,375 stepped ones.
 
 A few short rails in the gaps between macro columns cross no TopMetal1 strap of
-their net. Each of these (121 in run r15) gets one stack at its middle, whose
+their net. Each of these (121 in run r18) gets one stack at its middle, whose
 Metal4 piece runs to the nearest Metal5 strap of its net (at most 14.7 µm) and
 lands in it with Via4. There is no other Metal4 in the grid, so Metal4 is left
 to signals and clock trunks. No pad sits on a reserved track.
@@ -1103,20 +1160,23 @@ Metal4 pieces above its pins keep 0.42 µm too.
 Scan
 ----
 
-There are eight chains of about 1,000 flops each, balanced and stitched by
+There are eight chains of 845 to 872 flops, balanced and stitched by
 placement. The sample slots alone hold 4 x 127 x 2 x 3 = 3,048 flops at
 ``SAMPLE_W`` = 3. Flops are swapped to scan flops after the floorplan, and the
 chains are stitched after a first global placement. The scan ports stand in the
 RTL with ``scan_out`` tied low, and the scan netlist rewires them. Each chain
 reaches its ``scan_out`` through an AND with ``scan_mode``, so the port stays low
-in functional mode, as in the RTL. At 3 bits there are 7,379 flops, so the
-chains hold 922 or 923 each.
+in functional mode, as in the RTL. Release 1.2 has 6,855 flops at 3 bits, so
+the chains hold about 857 each. A synchronizer stage ahead of the last moves to
+the chain of the stage that it feeds, which makes the counts differ by a few.
 
 - Every chain starts and ends on a clk_core flop, so the scan ports are timed
   against clk_core. The flops of another domain in the chain form one segment,
   placed where the clk_core path passes nearest to them, with a lockup latch
-  (``sg13g2_dllrq_1``) at each change of domain. In run r15 six chains cross a
-  domain, with two latches each.
+  (``sg13g2_dllrq_1``) at each change of domain. Each such segment joins the
+  clk_core path at a flop of its own, so that no hop runs between clk_adc and
+  clk_reg, for which no crossing constraint exists. In run r18 five chains
+  cross a domain, one of them both other domains, with 12 latches in all.
 - No chain leaves a synchronizer stage ahead of the last for ``scan_out`` or for
   another domain, because that route would load a flop that must resolve
   metastability or pass it on.
@@ -1156,8 +1216,8 @@ All budgets are at the slow corner (1.08 V, 125 °C).
    * - Lane tree stage
      - About four compressor levels (two XORs each, about 0.9 ns a level).
        The first stage has four behind the rotating code bus, which takes up to
-       1.5 ns, and the third has three, with the final adder in a cycle of its
-       own.
+       about 2.2 ns from the code flops' clock, and the third has three, with
+       the final adder in a cycle of its own.
    * - Lane stage gate enable
      - A valid bit from a ``u_track`` flop to the latch of up to 16 gates in
        the lanes, up to about 1.5 mm away, in the whole cycle less the gate's

@@ -179,6 +179,28 @@ the workload run at the typical corner.
      - 0
      - 877,003
      - 59.36
+   * - `r17 <r17_code_trials.rst>`_
+     - 85b53ca
+     - trial layouts: code copies, mixed lanes, tree cuts, shared valid bits
+       (flow estimates with and without glitches)
+     - +0.27 to +1.30 (after the tree)
+     -
+     -
+     -
+     -
+     -
+     - 53.35 to 78.19 with glitches (estimate)
+   * - `r18 <r18_release_1_2_candidate.rst>`_
+     - f614c40
+     - release 1.2 candidate: sign-off PASS with ``--record``; a first attempt
+       on a2b85c4 failed crossings and slack on two scan hops
+     - 0.805
+     - 0
+     - 0.125
+     - 0
+     - 0
+     - 837,970
+     - 53.84 (61.88 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
