@@ -1160,15 +1160,16 @@ Metal4 pieces above its pins keep 0.42 µm too.
 Scan
 ----
 
-There are eight chains of 845 to 872 flops, balanced and stitched by
+There are eight chains of 856 or 857 flops, balanced and stitched by
 placement. The sample slots alone hold 4 x 127 x 2 x 3 = 3,048 flops at
 ``SAMPLE_W`` = 3. Flops are swapped to scan flops after the floorplan, and the
 chains are stitched after a first global placement. The scan ports stand in the
 RTL with ``scan_out`` tied low, and the scan netlist rewires them. Each chain
 reaches its ``scan_out`` through an AND with ``scan_mode``, so the port stays low
 in functional mode, as in the RTL. Release 1.2 has 6,855 flops at 3 bits, so
-the chains hold about 857 each. A synchronizer stage ahead of the last moves to
-the chain of the stage that it feeds, which makes the counts differ by a few.
+the chains hold 856 or 857 each. A synchronizer stage ahead of the last is
+exchanged into the chain of the stage that it feeds, for the nearest flop of
+that chain that is no synchronizer stage, so the counts stay equal.
 
 - Every chain starts and ends on a clk_core flop, so the scan ports are timed
   against clk_core. The flops of another domain in the chain form one segment,

@@ -304,7 +304,8 @@ proc stitch_scan_chains {chain_count latch_master report} {
   }
 
   # A synchronizer stage ahead of the last joins the chain of the stage that it feeds, since
-  # its own chain could leave it only for a lockup latch or a port.
+  # its own chain could leave it only for a lockup latch or a port. The flop of that chain
+  # nearest to it, and no synchronizer stage, goes the other way, so the counts stay equal.
   for {set pass 0} {$pass < 4} {incr pass} {
     set moved 0
     foreach inst $flops {
@@ -313,15 +314,39 @@ proc stitch_scan_chains {chain_count latch_master report} {
         continue
       }
       set next [sync_next $inst $domain]
-      if {$next ne "" && [dict exists $chain_of $next] && [dict get $chain_of $next] != [dict get $chain_of $inst]} {
-        dict set chain_of $inst [dict get $chain_of $next]
-        incr moved
+      if {$next eq "" || ![dict exists $chain_of $next]} {
+        continue
       }
+      set from [dict get $chain_of $inst]
+      set to [dict get $chain_of $next]
+      if {$to == $from} {
+        continue
+      }
+      lassign [centre $inst] x0 y0
+      set partner ""
+      set best ""
+      foreach other $flops {
+        if {[dict get $chain_of $other] != $to || [is_sync_stage $other [dict get $domain_of $other]]} {
+          continue
+        }
+        lassign [centre $other] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set partner $other
+        }
+      }
+      if {$partner eq ""} {
+        scan_fail "chain $to has no flop to give for [$inst getName]"
+      }
+      dict set chain_of $inst $to
+      dict set chain_of $partner $from
+      incr moved
     }
     if {$moved == 0} {
       break
     }
-    puts "SCAN pass $pass: $moved synchronizer stages moved to the chain of their next stage"
+    puts "SCAN pass $pass: $moved synchronizer stages exchanged into the chain of their next stage"
   }
 
   for {set chain 0} {$chain < $chain_count} {incr chain} {
