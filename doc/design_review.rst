@@ -231,7 +231,7 @@ selected by ``+test=NAME``.
        copies against tree cuts, and release 1.2 moves the first two tree
        registers and shares the lanes' valid bits and tags. The Power section
        says what the code bus adds to the first stage.
-     - Run records r17 and r18: ``make power-with-glitches``
+     - Run records r17 and r19: ``make power-with-glitches``
    * - G2
      - The fast-corner hold slack fell from +0.108 to +0.044 ns, at bank 0's
        read address from the lane's tag register, and rested on the 0.15 ns
@@ -240,7 +240,7 @@ selected by ``+test=NAME``.
      - low
      - The ECO stage extracts both corners and repairs hold once more on the
        extracted parasitics with a margin of 0.08 ns, port nets left out.
-     - Run r18: the path before and after, sign-off hold at the fast corner
+     - Run r19: the path before and after, sign-off hold at the fast corner
    * - G3
      - The README listed power under the closed items while the figure with
        glitches missed its goal.
@@ -286,12 +286,12 @@ selected by ``+test=NAME``.
      - The plan's flop counts for the lanes and the chain lengths were stale.
      - low
      - The specification gives release 1.2's counts from its synthesis.
-     - Run r18: synthesis and the scan shift simulation
+     - Run r19: synthesis and the scan shift simulation
    * - C5
      - The plan gave no cell count or starting utilization.
      - low
      - The sizing and floorplan sections give them for release 1.2.
-     - Run r18: floorplan check
+     - Run r19: floorplan check
    * - C6
      - The budget row put the final adder into the third stage, which would
        make the lane four cycles long.
@@ -315,7 +315,7 @@ selected by ``+test=NAME``.
      - low
      - The specification gives the register widths a tree, and the run record
        compares the synthesized flop count with them.
-     - Run r18: synthesis flop count
+     - Run r19: synthesis flop count
    * - T1
      - A first stage of four levels behind the code bus was shown to meet setup
        only after the clock tree, with estimated wires. Release 1.1's figures
@@ -323,7 +323,7 @@ selected by ``+test=NAME``.
      - medium
      - The routed and extracted sign-off decides. The fallback is the first
        register after level 3 and the second after level 8.
-     - Run r18: setup at the slow corner on the stage-1 registers
+     - Run r19: setup at the slow corner on the stage-1 registers
    * - T2
      - The trial record was missing, and the step from sharing the valid bits
        and tags was larger than its 180 flops explain.
@@ -337,13 +337,13 @@ selected by ``+test=NAME``.
        1.1.
      - low
      - Updated from release 1.2's run.
-     - Run r18: scan shift simulation and floorplan check
+     - Run r19: scan shift simulation and floorplan check
    * - T4
      - The valid bits to 16 lane gates and ``read_tag`` to the far banks' read
        address had no budget.
      - low
      - Two rows in Timing budgets.
-     - Run r18: setup and hold at both corners
+     - Run r19: setup and hold at both corners
    * - T5
      - A stage gate enable stuck at 1, in a lane or in ``u_track``, loads a
        value that no later stage takes before it is overwritten, and a cut at
@@ -352,7 +352,7 @@ selected by ``+test=NAME``.
      - low
      - Listed as equivalent at the ports. The flop count is compared with the
        register widths. The clocked fraction of each gate is not checked.
-     - Mutant check in run r18
+     - Mutant check in run r19
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

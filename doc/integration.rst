@@ -33,7 +33,7 @@ reserved tracks lie at y = 0.00 + k x 1.68 µm (k = 0 to 717), each 0.20 µm
 wide, 718 tracks in all. The block draws nothing on these tracks and keeps the
 wide-metal spacing (0.24 µm) from them with its grid straps. The abstract
 obstructs the rest of Metal5 shape by shape and leaves the reserved tracks open
-(abstract check, run r18: 0 of 718 tracks covered or crowded). A chip route on
+(abstract check, run r19: 0 of 718 tracks covered or crowded). A chip route on
 a reserved track must keep the kit's Metal5 width and spacing and must stay on
 the track across the whole block, since the tracks on either side are the
 block's. The chip must place the block on its own 0.42 µm Metal5 track grid, or
@@ -67,17 +67,17 @@ TopMetal2 with its own straps and vias. The macros' array supply is joined to
 ``VDD`` inside the block.
 
 The static IR drop limit is 3% of the supply on each rail, measured from the
-TopMetal1 pins. At the workload's power (53.8 mW at the typical corner) the
-block's own static drop is 2.21 mV on ``VDD`` and 1.99 mV on ``VSS``, at most
-0.18% of the 1.2 V supply (run r18), computed by the sign-off command with ideal
+TopMetal1 pins. At the workload's power (54.2 mW at the typical corner) the
+block's own static drop is 2.24 mV on ``VDD`` and 2.58 mV on ``VSS``, at most
+0.22% of the 1.2 V supply (run r19), computed by the sign-off command with ideal
 supplies on the 24 TopMetal1 pins of each net. The chip's grid up to these pins
-therefore has 2.82% of the supply left before the 3% is used up. The drop is
+therefore has 2.78% of the supply left before the 3% is used up. The drop is
 static only, and no dynamic drop was analyzed.
 
-The workload's power by the sign-off command is 53.84 mW at the typical corner,
-without glitches (run r18). The layout flow's estimate with cell delays puts the
-glitches at 14.3% of the energy, about 8.0 mW, so 61.9 mW with glitches
-(run r18, ``make power-with-glitches``), which the chip's supply budget should
+The workload's power by the sign-off command is 54.19 mW at the typical corner,
+without glitches (run r19). The layout flow's estimate with cell delays puts the
+glitches at 14.5% of the energy, about 8.2 mW, so 62.4 mW with glitches
+(run r19, ``make power-with-glitches``), which the chip's supply budget should
 allow for.
 
 Clocks
@@ -107,7 +107,7 @@ block assumes no phase relation between them. ``clk_core`` must run faster than
 absorbs only the difference in phase.
 
 The clock trees start at the clock pins. The table gives the insertion delay
-from each pin to the flops' clock pins, from the clock report of run r18
+from each pin to the flops' clock pins, from the clock report of run r19
 (``make clock-report``, with the hand-off SPEF of each corner). The port budgets
 count from the mean of these arrivals, and the Liberty views give the arrivals
 at the port registers for each corner.
@@ -119,17 +119,17 @@ at the port registers for each corner.
      - Slow: insertion, spread (ns)
      - Fast: insertion, spread (ns)
    * - ``clk_core`` flops
-     - 1.904 to 2.099, 0.195
-     - 0.730 to 0.827, 0.096
+     - 1.884 to 2.056, 0.172
+     - 0.748 to 0.819, 0.071
    * - ``clk_core`` SRAM clock pins
-     - 1.764 to 1.858, 0.163 to 0.257 before the flops' mean
-     - 0.674 to 0.719, 0.078 to 0.123 before the flops' mean
+     - 1.722 to 1.765, 0.204 to 0.246 before the flops' mean
+     - 0.682 to 0.697, 0.084 to 0.100 before the flops' mean
    * - ``clk_adc``
-     - 1.295 to 1.369, 0.074
-     - 0.514 to 0.543, 0.029
+     - 1.275 to 1.364, 0.088
+     - 0.511 to 0.529, 0.018
    * - ``clk_reg``
-     - 0.807 to 0.821, 0.014
-     - 0.324 to 0.336, 0.012
+     - 0.698 to 0.737, 0.040
+     - 0.278 to 0.302, 0.025
 
 The SRAM clock pins are clocked ahead of the ``clk_core`` flops on purpose,
 which gives the macros' read path time and their inputs hold margin. The
@@ -143,9 +143,9 @@ clock pins from one test clock at up to 25 MHz, rising together at the pins.
 Five chains pass from one domain to another through lockup latches, and the
 block's ``shift`` constraints time the three clocks as one clock with a common
 waveform. Every scan hop, each lockup hop and each scan port are then timed
-for setup and hold at the slow and fast corners (run r18: setup at least
-+17.50 ns at the slow corner, and hold at least +0.175 ns at ``scan_in``,
-+0.232 ns at ``scan_out`` and +0.148 ns into a lockup latch at the fast corner,
+for setup and hold at the slow and fast corners (run r19: setup at least
++17.37 ns at the slow corner, and hold at least +0.180 ns at ``scan_in``,
++0.222 ns at ``scan_out`` and +0.152 ns into a lockup latch at the fast corner,
 from ``make scan-timing``).
 
 Capture (``scan_en`` low, ``scan_mode`` high) should be clocked at the shift
@@ -251,16 +251,16 @@ interface, setup from the slow view and hold from the fast one, with ideal
 edges and with 0.174 ns edges on both the clock and the data pin. A positive
 hold requirement is the time after the clock edge at the block's clock pin for
 which the chip must keep an input stable. A negative one leaves that much room
-before the edge. The table is generated from the views of run r18 by
+before the edge. The table is generated from the views of run r19 by
 ``make doc-figures``; the slow and fast views are estimates (section
 "Hand-off views").
 
 .. include:: port_requirements.rst
 
-Chain A and the through bus need at most 0.07 ns of hold at the pins at the
+Chain A and the through bus need at most 0.06 ns of hold at the pins at the
 fast corner (with 0.174 ns edges), which the chip's launching flops on ``clk_adc`` meet once they are
 balanced to the block's insertion delay, as the budgets assume. The register
-port needs none. ``scan_in`` needs up to 0.43 ns, since the block's
+port needs none. ``scan_in`` needs up to 0.45 ns, since the block's
 ``clk_core`` flops are clocked about 0.8 ns after the pin at the fast corner.
 
 Through bus
@@ -285,7 +285,7 @@ held low in functional mode.
 Each chain starts and ends on a ``clk_core`` flop. Five chains take in a
 segment of ``clk_adc`` or ``clk_reg`` flops, one chain a segment of each,
 entered and left from ``clk_core`` through a lockup latch each way, so twelve
-latches in all (run r18). The section "Test clocks" above gives how
+latches in all (run r19). The section "Test clocks" above gives how
 shift and capture are to be clocked. A simulation of the final netlist shifts
 patterns through all eight chains (``make scan-sim``).
 
@@ -325,7 +325,7 @@ the sign-off reads, the SDC of each mode as one file (``messina_pac_func.sdc``
 and ``messina_pac_shift.sdc``), the yield-rules report and the report of the
 view check below. Each corner's Liberty and SPEF are written in a layout session
 of their own, so that no other corner's delays enter them. The abstract check
-runs on the LEF (run r18: 0 of 718 reserved tracks covered or crowded, no shape
+runs on the LEF (run r19: 0 of 718 reserved tracks covered or crowded, no shape
 on TopMetal2, 283 signal pins on their edges and layers).
 
 The slow and fast SPEF and Liberty views are estimates. The kit's extraction
@@ -342,7 +342,7 @@ arrival at the port registers, so a setup or hold requirement on an input
 includes the clock insertion delay. ``make views`` checks the Liberty against
 the block's flat timing at one point per interface, with the final layout,
 that corner's SPEF and the views' constraints, and fails on a difference over
-20 ps or 3%. Run r18 gave:
+20 ps or 3%. Run r19 gave:
 
 .. list-table::
    :header-rows: 1
@@ -356,51 +356,51 @@ that corner's SPEF and the views' constraints, and fails on a difference over
      - Difference (ps)
    * - Chain A input setup
      - slow
-     - ``rxa_q[8]``
-     - 0.4216
-     - 0.4214
-     - 0.2
+     - ``rxa_q[3]``
+     - 0.4488
+     - 0.4485
+     - 0.3
    * - Register input setup
      - slow
      - ``reg_wdata[5]``
-     - 1.5616
-     - 1.5613
-     - 0.3
+     - 1.6065
+     - 1.6066
+     - -0.1
    * - Event clock to output, max
      - slow
-     - ``evt_data[7]``
-     - 3.3356
-     - 3.3325
-     - 3.2
+     - ``evt_data[24]``
+     - 3.3520
+     - 3.3496
+     - 2.4
    * - Through-bus clock to output, max
      - slow
-     - ``rxb_out[18]``
-     - 2.6921
-     - 2.6893
-     - 2.8
+     - ``rxb_out[39]``
+     - 2.7326
+     - 2.7303
+     - 2.3
    * - Chain A input hold
      - fast
-     - ``rxa_i[4]``
-     - 0.0348
-     - 0.0348
-     - 0.1
+     - ``rxa_i[16]``
+     - 0.0076
+     - 0.0078
+     - -0.2
    * - Through-bus input hold
      - fast
-     - ``rxb_in[35]``
-     - 0.0535
-     - 0.0534
-     - 0.1
+     - ``rxb_in[19]``
+     - 0.0405
+     - 0.0407
+     - -0.2
    * - Event clock to output, min
      - fast
      - ``evt_valid``
-     - 0.9534
-     - 0.9535
-     - -0.1
+     - 0.9526
+     - 0.9527
+     - -0.2
 
 The clock-to-output rows read the Liberty arc with the 5% derate that a chip-level
 session applies, late at the slow corner and early at the fast one. Before the
-derate the arcs are 3.177 ns (``evt_data[7]``), 2.564 ns (``rxb_out[18]``) and
-1.004 ns (``evt_valid``).
+derate the arcs are 3.192 ns (``evt_data[24]``), 2.603 ns (``rxb_out[39]``) and
+1.003 ns (``evt_valid``).
 
 The fast-corner input hold requirements in the table are what the chip must
 give beyond a zero input delay at the block's clock pin. The chip meets them by

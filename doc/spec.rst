@@ -230,10 +230,10 @@ compressor maps to XOR gates and majority logic.
 
 The eight trees therefore hold 936 stage flops rather than 1,280. The first
 stage takes the rotating code from ``u_code`` across the lane region. At the
-slow corner a code bit leaves its flop about 0.4 ns after the clock and
-reaches the far terms through up to three inverters about 1.85 ns later, and
-the term and four levels take about 3.4 ns more. The worst such path keeps
-+0.805 ns (run r18), and it is the block's worst setup path.
+slow corner a code bit leaves its flop about 0.35 ns after the clock and
+reaches the far terms through two or three inverters about 1.8 ns later, and
+the term and four levels take about 3.2 ns more. The worst such path keeps
++1.051 ns (run r19), and it is the block's worst setup path.
 
 The valid bits and tags of the lane pipeline are the same in all four lanes,
 because the lanes take their accepts together, so one copy in ``u_track``
@@ -515,7 +515,7 @@ cells at 4 bits, and we then set it within 3 to 5 to come nearest to about
 5, so the block is built at 3 bits. The outline follows from that and is fixed
 at RTL freeze. Release 1.0 synthesized to 35,844 cells with 7,098 flops, and
 release 1.1 to 37,419 cells with 7,379 flops (run r15), and release 1.2 to
-36,887 cells with 6,855 flops (run r18), well inside the ceiling of 62,000.
+36,887 cells with 6,855 flops (run r19), well inside the ceiling of 62,000.
 
 Power
 -----
@@ -677,11 +677,11 @@ the estimate's 5.9 mW. Of the last step, most is the 180 flops and their tree
 leaves (about 1.5 mW in the estimate), and the rest is within the spread
 between trial layouts.
 
-The release 1.2 layout (run r18) draws 53.84 mW by the sign-off, 31.3% below
-release 1.0. The flow's estimate on the sign-off's typical SPEF gives 48.07 mW
-without glitches and 56.11 mW with them, so the glitch increment is 8.05 mW
-(14.3% of the energy) and the figure with glitches is 61.88 mW, 24.2% below
-release 1.0's 81.69 mW. The glitch power itself fell by only 0.5 mW against
+The release 1.2 layout (run r19) draws 54.19 mW by the sign-off, 30.8% below
+release 1.0. The flow's estimate on the sign-off's typical SPEF gives 48.41 mW
+without glitches and 56.64 mW with them, so the glitch increment is 8.22 mW
+(14.5% of the energy) and the figure with glitches is 62.42 mW, 23.6% below
+release 1.0's 81.69 mW. The glitch power itself fell by only 0.3 mW against
 release 1.1, since the code bus still reaches the terms late and skewed. The
 cut comes from the flops and clock trees that no longer switch.
 
@@ -691,7 +691,7 @@ cut comes from the flops and clock trees that no longer switch.
 
    * - Group (mW, sign-off)
      - Release 1.1 (r15)
-     - Release 1.2 (r18)
+     - Release 1.2 (r19)
      - Change
    * - Sample slots
      - 0.82
@@ -699,24 +699,24 @@ cut comes from the flops and clock trees that no longer switch.
      - -0.05
    * - Clock-tree buffers
      - 11.71
-     - 9.85
-     - -1.86
+     - 10.21
+     - -1.50
    * - Lanes' other flops, with ``u_code`` and ``u_track``
      - 14.93
      - 11.14
      - -3.79
    * - Combinational logic
      - 13.09
-     - 13.33
-     - +0.24
+     - 13.32
+     - +0.23
    * - Other flops
      - 6.35
-     - 6.34
-     - -0.01
+     - 6.33
+     - -0.02
    * - Other buffers and delay cells
      - 6.32
-     - 6.27
-     - -0.05
+     - 6.29
+     - -0.03
    * - SRAM macros
      - 4.78
      - 4.77
@@ -727,8 +727,8 @@ cut comes from the flops and clock trees that no longer switch.
      - 0.00
    * - Total
      - 59.36
-     - 53.84
-     - -5.52
+     - 54.19
+     - -5.17
 
 Clocks and modes
 ----------------
@@ -905,7 +905,7 @@ group gates to it, with the gated FIFO and bridge words and the registered
 read select, 38,138 µm² more than at RTL freeze (774,527 µm² with scan flops in
 run r15). It therefore starts at 53.47% rather than 52%. Release 1.2 removes
 524 flops from the lanes and starts at 52.05% (741,825 µm² with scan flops, run
-r18). The floorplan check holds the frozen outline and reports the starting
+r19). The floorplan check holds the frozen outline and reports the starting
 utilization of the netlist that it is given.
 
 Metal5 runs east to west and is the only signal layer over a macro, because the
@@ -1015,7 +1015,7 @@ Chain B
      - Supplies
      - TopMetal1
 
-The picture below shows the placement of the final layout of run r18, each unit
+The picture below shows the placement of the final layout of run r19, each unit
 in its own colour, made by ``make doc-figures`` from the routed DEF. Synthesis
 leaves most gates unnamed, so the script gives such a gate the unit of the named
 cells that its nets reach. The data flow reads from the west: chain A's input
@@ -1059,10 +1059,10 @@ them, which is one rail in four. At the other rails the stack takes a short
 north-south Metal4 piece in its via stack. Via1 to Via3 lift the rail to Metal4,
 the piece runs 0.42 to 1.68 µm to the nearest place midway between reserved
 tracks that is clear of the other net's Metal5 straps, and Via4 and TopVia1
-stand there. Run r18 built 1,456 straight stacks and 4,375 stepped ones.
+stand there. Run r19 built 1,456 straight stacks and 4,375 stepped ones.
 
 A few short rails in the gaps between macro columns cross no TopMetal1 strap of
-their net. Each of these (121 in run r18) gets one stack at its middle, whose
+their net. Each of these (121 in run r19) gets one stack at its middle, whose
 Metal4 piece runs to the nearest Metal5 strap of its net (at most 14.7 µm) and
 lands in it with Via4. There is no other Metal4 in the grid, so Metal4 is left
 to signals and clock trunks. No pad sits on a reserved track.
@@ -1176,7 +1176,7 @@ that chain that is no synchronizer stage, so the counts stay equal.
   placed where the clk_core path passes nearest to them, with a lockup latch
   (``sg13g2_dllrq_1``) at each change of domain. Each such segment joins the
   clk_core path at a flop of its own, so that no hop runs between clk_adc and
-  clk_reg, for which no crossing constraint exists. In run r18 five chains
+  clk_reg, for which no crossing constraint exists. In run r19 five chains
   cross a domain, one of them both other domains, with 12 latches in all.
 - No chain leaves a synchronizer stage ahead of the last for ``scan_out`` or for
   another domain, because that route would load a flop that must resolve

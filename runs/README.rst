@@ -192,8 +192,9 @@ the workload run at the typical corner.
      - 53.35 to 78.19 with glitches (estimate)
    * - `r18 <r18_release_1_2_candidate.rst>`_
      - f614c40
-     - release 1.2 candidate: sign-off PASS with ``--record``; a first attempt
-       on a2b85c4 failed crossings and slack on two scan hops
+     - first release 1.2 candidate: sign-off PASS, then CI's chain balance
+       failed; a first attempt on a2b85c4 failed crossings and slack on two
+       scan hops
      - 0.805
      - 0
      - 0.125
@@ -201,6 +202,17 @@ the workload run at the typical corner.
      - 0
      - 837,970
      - 53.84 (61.88 with glitches)
+   * - `r19 <r19_release_1_2.rst>`_
+     - e7a9f04
+     - release 1.2: sign-off PASS with ``--record`` from a fresh clone, views
+       built, own checks and CI pass
+     - 1.051
+     - 0
+     - 0.132
+     - 0
+     - 0
+     - 837,703
+     - 54.19 (62.42 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.

@@ -1,12 +1,14 @@
-r18: release 1.2 candidate, recorded
-====================================
+r18: first release 1.2 candidate
+================================
 
 Run r18 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from a fresh clone
 of commit f614c40 with an empty build folder and an empty home folder. The RTL
 has the tree registers after levels 4 and 8 and one valid and tag pipeline in
 ``u_track`` (run record r17, trial I), and the flow repairs hold once more on
 extracted parasitics in the ECO stage. The run took 28 minutes, 23 of them in
-the DRC deck. It wrote ``runs/signoff.csv``, which release 1.2 commits.
+the DRC deck. It signed off, but CI then failed its floorplan check on the
+scan chains' balance (below), so run r19 on the fixed stitch is the release
+candidate.
 
 First attempt
 -------------
@@ -198,6 +200,32 @@ Setup here is the clocked register paths. The reset pins' one-period bound
 corner; run record r15 gave the former, +1.918 ns, as release 1.1's shift
 figure. The setup figures at the typical and fast corners end at a lockup
 latch's data pin in ``func``.
+
+Chain balance
+-------------
+
+CI's floorplan check failed the stitch of f614c40:
+
+.. code-block:: text
+
+   FAIL scan_balance: lengths 854 856 857 872 845 857 857 857, spread 27 (at most 2)
+
+The synchronizer stages that joined the chain of their next stage had made
+the chains uneven. Each such stage is now exchanged for the nearest plain flop
+of that chain (commit e7a9f04), which gives 856 or 857 flops a chain.
+
+The power figure on bad inputs
+------------------------------
+
+``make power-with-glitches-probe`` on a copy of run r15's build, before this
+run, gave::
+
+   POWER-WITH-GLITCHES FAIL: cannot read .../probe/missing.rpt: No such file or directory
+   POWER-WITH-GLITCHES FAIL: .../probe/unparsed_glitch.rpt holds no energy line
+   power-with-glitches-probe: the figure fails both bad inputs
+
+On release 1.1's layout the script gave 67.883 mW, with the row in
+``signoff/pending`` that listed it.
 
 Not run
 -------

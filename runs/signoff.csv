@@ -1,15 +1,15 @@
 name,figure,value
 messina_pac,bench_sample_rate_msps,499.25
-messina_pac,cell_area_um2,837970
+messina_pac,cell_area_um2,837703
 messina_pac,core_area_um2,2.30929e+06
 messina_pac,die_area_um2,2.32617e+06
 messina_pac,excepted_endpoints,1724
 messina_pac,exceptions,14
-messina_pac,hold_slack_ns,0.124659
+messina_pac,hold_slack_ns,0.131673
 messina_pac,max_delays_ns,7.142
 messina_pac,period_ns,7.142
-messina_pac,power_mw,53.8384
-messina_pac,setup_slack_ns,0.805238
+messina_pac,power_mw,54.1933
+messina_pac,setup_slack_ns,1.05142
 messina_pac,synth_cells,36887
 messina_pac,timed_endpoints,30841
-messina_pac,wire_length_um,3.36168e+06
+messina_pac,wire_length_um,3.37654e+06
