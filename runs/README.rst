@@ -213,6 +213,17 @@ the workload run at the typical corner.
      - 0
      - 837,703
      - 54.19 (62.42 with glitches)
+   * - `r20 <r20_release_1_2_handoff.rst>`_
+     - d140939
+     - release 1.2: sign-off PASS with ``--release`` from a fresh clone, same
+       DEF as r19, record check passed, own checks pass
+     - 1.051
+     - 0
+     - 0.132
+     - 0
+     - 0
+     - 837,703
+     - 54.19 (62.42 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
