@@ -256,7 +256,7 @@ selected by ``+test=NAME``.
      - The release commit holds the figures that a ``--record`` run of the
        candidate wrote, and a fresh clone of it is then signed off with
        ``--release``.
-     - Release 1.2's hand-off run
+     - Run r20, release 1.2's hand-off
    * - C1
      - The plan's power table for a code copy in every lane added up to less
        than its rows, left out the 762 reload multiplexers and priced the
