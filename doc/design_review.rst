@@ -255,8 +255,10 @@ selected by ``+test=NAME``.
      - low
      - The release commit holds the figures that a ``--record`` run of the
        candidate wrote, and a fresh clone of it is then signed off with
-       ``--release``.
-     - Run r20, release 1.2's hand-off
+       ``--release``. Release 1.1 is named by adeae80, which holds run r16's
+       figures.
+     - Runs r20 (release 1.2's hand-off) and r21 (release 1.1 as checked
+       out)
    * - C1
      - The plan's power table for a code copy in every lane added up to less
        than its rows, left out the 762 reload multiplexers and priced the

@@ -224,6 +224,17 @@ the workload run at the typical corner.
      - 0
      - 837,703
      - 54.19 (62.42 with glitches)
+   * - `r21 <r21_release_1_1_checkout.rst>`_
+     - adeae80
+     - release 1.1 as checked out: sign-off PASS, record check passed, same
+       DEF as r15 and r16
+     - 1.004
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - 877,003
+     - 59.36
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
