@@ -32,7 +32,8 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         power-with-glitches power-with-glitches-probe \
-        floorplan-check bench ci signoff sim clean FORCE
+        floorplan-check bench ci ci-steps signoff signoff-layout sim clean FORCE \
+        eco-base eco-source eco-synth eco-change eco-layout eco-flow
 
 all: finish
 
@@ -78,11 +79,19 @@ $(LOGS):
 	mkdir -p $@
 
 FINAL := $(addprefix $(BUILD)/final/final.,odb def v gds)
+# In the layout of an engineering change, the routed database comes from the change stage
+# (make eco-change), and make never builds one of its own there.
+ECO_LAYOUT ?=
+ifeq ($(ECO_LAYOUT),)
 $(eval $(call layout_rule,floorplan,$(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def,$(SYNTH_DIR)/synth.v))
 $(eval $(call layout_rule,pdn,$(BUILD)/3_pdn.odb $(BUILD)/3_pdn.def,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_rule,place,$(BUILD)/4_place.odb $(BUILD)/4_place.def $(BUILD)/4_place.v,$(BUILD)/3_pdn.odb))
 $(eval $(call layout_rule,cts,$(BUILD)/5_cts.odb $(BUILD)/5_cts.def,$(BUILD)/4_place.odb))
 $(eval $(call layout_rule,route,$(BUILD)/6_route.odb $(BUILD)/6_route.def,$(BUILD)/5_cts.odb))
+else
+$(BUILD)/6_route.odb:
+	@echo "$@ comes from the change stage: run make eco-change"; exit 1
+endif
 $(eval $(call layout_rule,eco,$(BUILD)/6_eco.odb $(BUILD)/6_eco.def,$(BUILD)/6_route.odb scripts/trunk_spacing.tcl))
 $(eval $(call layout_rule,finish,$(FINAL),$(BUILD)/6_eco.odb))
 
@@ -261,14 +270,22 @@ bench:
 sim:
 	$(SIMULATE)
 
-# Steps run in this order, and the first failure ends the run
-.NOTPARALLEL: ci
-ci: bench place place-check equivalence early floorplan-check
+# Continuous integration runs the bench of release 1.3 and the flow through placement
+# on its RTL. The steps run in this order, and the first failure ends the run.
+ci: eco-source
+	$(ECO_FLOW_MAKE) ci-steps
 
-# Full sign-off
+.NOTPARALLEL: ci-steps
+ci-steps: bench event-time-wrap place place-check equivalence early floorplan-check
+
+# Full sign-off of release 1.3: the base layout, the change on it and the sign-off
+signoff: eco-layout
+	$(ECO_MAKE) signoff-layout event-time-wrap
+
+# Sign-off of a layout
 # The sign-off command first, then the project's own checks on the final netlist
 # and layout, so that every failure of one run is seen.
-signoff: finish views
+signoff-layout: finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory power-breakdown || status=1; \
@@ -297,7 +314,7 @@ checked_run = status=0; timeout $(CHECK_TIMEOUT) $(2) > $(1) 2>&1 || status=$$?;
     grep -q '^$(3) FAIL' $(1) || echo "$(3) FAIL: exit $$status and no result, see $(1)"; exit 1; \
   fi
 
-.PHONY: scan-sim xcheck
+.PHONY: scan-sim xcheck event-time-wrap event-time-wrap-probe
 
 scan-sim:
 	@mkdir -p $(SCAN_SIM_DIR)
@@ -312,3 +329,102 @@ xcheck:
 	( $(call checked_run,$(XCHECK_DIR)/netlist.log,$(call xcheck_simulate,$(GATE_NETLIST),netlist),XCHECK) ) || failed=$$((failed + 1)); \
 	if [ $$failed -ne 0 ]; then echo "XCHECK FAIL: $$failed of 2 runs"; exit 1; fi; \
 	echo "XCHECK PASS: 2 of 2 runs"
+
+# Wrap of the event time, which no bench run can reach: the RTL with the count of accepted
+# beats forced close to 2**32. The probe runs it on release 1.2's RTL, which has no event time.
+WRAP_FILES ?=
+WRAP_DIR := build/event_time_wrap
+
+event-time-wrap:
+	@mkdir -p $(WRAP_DIR)
+	@test -n "$(WRAP_FILES)" || { echo "WRAP FAIL: no wrap test named"; exit 1; }
+	@$(call checked_run,$(WRAP_DIR)/wrap.log,$(WRAP_SIMULATE),WRAP)
+
+event-time-wrap-probe:
+	@mkdir -p $(WRAP_DIR)
+	@if $(MAKE) --no-print-directory event-time-wrap RTL="$(BASE_RTL)" WRAP_DIR=$(WRAP_DIR)/probe > $(WRAP_DIR)/probe.out 2>&1; then \
+	  echo "event-time-wrap-probe: the wrap test passed release 1.2's RTL"; exit 1; fi
+	@grep "^WRAP FAIL" $(WRAP_DIR)/probe.out | head -3
+	@echo "event-time-wrap-probe: the wrap test fails release 1.2's RTL"
+
+# Release 1.3: the event time stamp as a change on release 1.2's routed layout
+# The design's rtl/, tb/ and model/ stay at release 1.2. The change to them is a patch
+# that is applied to a copy, and the layout change runs on release 1.2's final database,
+# rebuilt from its own commit. These rules belong to the top-level make only, since the
+# layout and checks of release 1.3 run as make with its build folder and sources.
+ifeq ($(origin BUILD),file)
+ECO := build/eco
+ECO_BASE := $(ECO)/base
+ECO_SOURCE := $(ECO)/source
+ECO_BUILD := $(ECO)/$(DESIGN)
+ECO_PATCH := eco/event_time.patch
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
+ECO_BENCH_FILES := $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
+ECO_BASE_COMMIT := d140939476fe82dead339089b0e6f913e5c24abd
+ECO_BASE_DEF_SHA256 := f2429fe339c1f68af869886d2844d2b9a1d141b1af802a90a963580e28e945c9
+ECO_THREADS := 8
+
+# The layout of release 1.3, and the flow from its RTL that CI runs through placement
+eco_variables = BUILD=$(1) SYNTH_DIR=$(ECO_BUILD)/synth RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+                SIGNOFF_CONFIG=$(ECO_CONFIG) BASE_RTL="$(RTL)" \
+                WRAP_FILES="$(ECO_SOURCE)/model/pac_model_pkg.sv $(ECO_SOURCE)/tests/event_time/event_time_wrap_tb.sv"
+ECO_MAKE = $(MAKE) --no-print-directory $(call eco_variables,$(ECO_BUILD)) ECO_LAYOUT=1
+ECO_FLOW_MAKE = $(MAKE) --no-print-directory $(call eco_variables,$(ECO)/flow)
+
+# Base: release 1.2's final layout from its commit, with its own make and a fixed thread
+# count, so that it is the released layout
+eco-base: $(ECO_BASE)/final.def
+
+$(ECO_BASE)/final.def:
+	@git cat-file -e $(ECO_BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "ECO-BASE FAIL: this checkout does not hold commit $(ECO_BASE_COMMIT) (release 1.2)"; exit 1; }
+	rm -rf $(ECO_BASE)
+	mkdir -p $(ECO_BASE)/source
+	git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE)/source
+	MAKEFLAGS= $(MAKE) -C $(ECO_BASE)/source finish THREADS=$(ECO_THREADS)
+	@sha=$$(sha256sum < $(ECO_BASE)/source/build/$(DESIGN)/final/final.def | cut -d' ' -f1); \
+	  if [ "$$sha" != "$(ECO_BASE_DEF_SHA256)" ]; then \
+	    echo "ECO-BASE FAIL: the rebuilt final DEF has SHA-256 $$sha, not release 1.2's $(ECO_BASE_DEF_SHA256)"; exit 1; \
+	  fi; echo "ECO-BASE PASS: the final DEF is release 1.2's ($$sha)"
+	cp $(ECO_BASE)/source/build/$(DESIGN)/final/final.odb $(ECO_BASE)/final.odb
+	cp $(ECO_BASE)/source/build/$(DESIGN)/final/final.v $(ECO_BASE)/final.v
+	cp $(ECO_BASE)/source/build/$(DESIGN)/synth/synth.v $(ECO_BASE)/synth.v
+	cp $(ECO_BASE)/source/build/$(DESIGN)/reports/scan_chains.txt $(ECO_BASE)/scan_chains.txt
+	cp $(ECO_BASE)/source/build/$(DESIGN)/final/final.def $@
+
+# Sources: the patch on a copy, with a design.json that names the copies
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) scripts/eco_source.py
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents design.json $(RTL) $(BENCH_FILES) $(ECO_SOURCE)/
+	patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 scripts/eco_source.py $(ECO_SOURCE)
+
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+
+# The change on the base: the patch of the new synthesis joined to the routed database,
+# placed, clocked, stitched and routed. The release's own ECO and finish stages follow.
+# Synthesis runs in a make call of its own ahead of the change, whose stamp hashes its netlist.
+ECO_CHANGE := $(ECO_BUILD)/change
+$(eval $(call stamp_rule,$(ECO_BUILD)/stamps/change.sha,$(FLOW_DIR)/change.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/eco_patch.py $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BUILD)/synth/synth.v,$(TOOL_VERSIONS)))
+
+$(ECO_BUILD)/6_route.odb $(ECO_BUILD)/6_route.def &: $(ECO_BUILD)/stamps/change.sha
+	rm -rf $(ECO_CHANGE)
+	mkdir -p $(ECO_CHANGE) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	python3 scripts/eco_patch.py --old $(ECO_BASE)/synth.v --new $(ECO_BUILD)/synth/synth.v \
+	  --placed $(ECO_BASE)/final.v --out $(ECO_CHANGE)
+	FLOW_BUILD=$(ECO_BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS) ECO_START=$(ECO_BASE)/final.odb \
+	  ECO_CHANGE=$(ECO_CHANGE) ECO_CHAINS=$(ECO_BASE)/scan_chains.txt \
+	  $(LAYOUT) -log $(ECO_BUILD)/logs/change.log $(FLOW_DIR)/change.tcl
+	@$(call written,$(ECO_BUILD)/6_route.odb $(ECO_BUILD)/6_route.def)
+
+eco-change: eco-base eco-synth
+	$(MAKE) --no-print-directory $(ECO_BUILD)/6_route.odb
+
+eco-layout: eco-change
+	$(ECO_MAKE) finish views
+endif

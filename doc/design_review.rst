@@ -12,7 +12,9 @@ P5 come from the same review of that change. F1 and F2 come from a review of
 release 1.0 itself, and G1 to G4 from a review of release 1.1. For release 1.2
 a plan that gave every lane its own copy of the rotating code was reviewed
 first (C1 to C9), and trial layouts then replaced it by the plan that release
-1.2 carries, whose review gave T1 to T5.
+1.2 carries, whose review gave T1 to T5. The plan of release 1.3, the event time
+stamp and its engineering change on release 1.2's routed layout, was reviewed
+before its RTL was written and gave E1 to E12.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -355,6 +357,111 @@ selected by ``+test=NAME``.
      - Listed as equivalent at the ports. The flop count is compared with the
        register widths. The clocked fraction of each gate is not checked.
      - Mutant check in run r19
+   * - E1
+     - Each new clock gate drives its 32 flops through four leaf buffers, so the
+       gate's net is a clock trunk. Routed as a plain net, it could land on
+       Metal1 to Metal3, and the route stage's antenna cure moves a Metal4 trunk
+       on small leaves to lower layers. The yield-rules report would then count
+       trunk wire off its layers.
+     - high
+     - The change stage gives the three nets the trunk rule and Metal4 and
+       Metal5 guides, and release 1.2's ECO stage, which runs after it, checks
+       every trunk's layers and mends them.
+     - Run r22: yield-rules report, trunk wire off its layers
+   * - E2
+     - Rerouted nets beside the trunks near ``u_regfile`` can come closer than
+       the trunk spacing next to a via stack, where the router falls back to the
+       default spacing.
+     - high
+     - Release 1.2's ECO stage runs in full after the change, with its trunk
+       spacing measurement and reroutes, and fails on any pair left.
+     - Run r22: ECO stage and yield-rules report, trunk spacing misses
+   * - E3
+     - ``evt_valid`` at the east edge would select between ``window_time`` and
+       ``event_time`` for about 65 loads 1.45 mm away, unbuffered, and the
+       change had no buffering or setup repair.
+     - high
+     - ``u_search`` gives the condition that loads the event word
+       (``event_raise``), and ``event_time`` loads at the same edge, so the time
+       needs no select and ``evt_valid`` gains no load. The change stage buffers
+       the nets that the patch loads and repairs its setup paths, with the
+       release 1.2 cells held.
+     - Run r22: slew, capacitance and fanout checks, setup at both corners,
+       hand-off view check on ``evt_*``
+   * - E4
+     - The plan gave ``time_kept`` no reset, so a time kept before a core reset
+       could be returned after it.
+     - medium
+     - ``time_kept`` clears on ``rst_core_n``.
+     - Bench run ``event_time``, check of the kept time after a core reset
+   * - E5
+     - A new gate or ``time_kept`` joined to a leaf behind a register-group gate
+       would be clocked only on writes to that group, and the ``[frozen]``
+       exception for the added sink would admit it.
+     - medium
+     - Clock pins join only leaf nets of their own clock's tree, found from
+       the clock port or the read-select gate through buffers alone, and only
+       with fewer than 8 sinks.
+     - Sign-off gate-level simulation of every bench run on the final netlist
+       in run r22
+   * - E6
+     - All 98 new flops by least wire go into the one or two chains that pass
+       ``u_regfile``, and one chain would reach about 955 flops.
+     - medium
+     - Each flop takes the shortest chain among the links within 100 µm of
+       the least added wire. The chains hold 857 to 891 elements, and the Scan
+       section gives the lengths.
+     - Run r22: scan shift simulation through all eight chains
+   * - E7
+     - New flops are clocked about 0.1 ns after their leaves at the fast corner,
+       so their scan hops miss hold in shift unless it is repaired.
+     - medium
+     - Release 1.2's ECO stage repairs hold on extracted parasitics in both
+       modes at both corners after the change.
+     - Run r22: hold in ``shift`` at both corners and ``make scan-timing``
+   * - E8
+     - After a START in running traffic the first fill beat, and with it every
+       ``EVENT_TIME``, could not be predicted from the interface page.
+     - medium
+     - Rows in "Where requests meet" bound the first fill beat by ``ACCEPTED``
+       reads around the START, and state that times in continuous mode differ
+       by multiples of 127N.
+     - Bench run ``event_time``, formula check against the path's placement
+   * - E9
+     - With an ``EVENT_TIME`` read that cleared the kept time, a read dropped
+       by ``rst_reg_n`` and requested again returned a newer event's time.
+     - medium
+     - ``EVENT_TIME`` reads have no side effect. The kept time stays until the
+       next ``EVENT`` read or a core reset.
+     - Bench run ``event_time``, repeated ``EVENT_TIME`` read
+   * - E10
+     - The source of ``window_end`` was named loosely. Decoded from the
+       sequencer's counters it would be high ahead of the last accept and give
+       ``T - 1``.
+     - low
+     - The specification names ``u_seq``'s output register towards the lanes,
+       which loads in every cycle and shows the last beat in exactly the next
+       cycle.
+     - Bench run ``event_time``, formula check with bubbles
+   * - E11
+     - The interface did not say which kept time a second ``EVENT`` read
+       leaves, what a time of 0 after an event means, or how far apart two
+       events may be for their difference, and the wrap test's offset never
+       ended a window at a count of 0.
+     - low
+     - Wording fixed on the interface page. The wrap test ends one window at
+       a count of exactly 0 and a later one below 127N.
+     - ``make event-time-wrap``
+   * - E12
+     - The base is built from commit d140939, which a checkout without history
+       lacks.
+     - low
+     - None. The change must land on the released layout, so the base is that
+       commit's own files, checked by the final DEF's SHA-256, and the target
+       says so when the commit is missing.
+     - ``make eco-base`` in runs r22 and r23
+
+The first pass also corrected three budgets without a failing case.
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

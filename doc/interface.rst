@@ -269,6 +269,58 @@ that cycle until the next event, and ``EVENT`` reads the same word.
    * - 13:0
      - Peak magnitude shifted right by 2
 
+Event time
+----------
+
+``EVENT_TIME`` places an event in the accepted stream. For the event that
+``EVENT`` holds, it gives the ``ACCEPTED`` count just after the last beat of the
+window whose search raised the event, that is, the number of beats accepted from
+the count's zero up to and including that beat, modulo 2\ :sup:`32`. Beats
+accepted outside acquisition count too, as they do in ``ACCEPTED``.
+
+Samples are numbered as they are accepted, four to a beat, so sample ``p`` of
+accepted beat ``i`` (both counted from 0 at the count's zero) is sample
+``4i + p``. With ``T`` = ``EVENT_TIME``, ``N`` the window length and ``F`` the
+first-path lag of the event word, the window's first beat is accepted beat
+``T - 127N``, and the first path's correlation in the window's first symbol ends
+on sample
+
+.. code-block:: text
+
+    S = (4 * (T - 127 * N) + F) mod 2**34
+
+``S`` is the newest sample of that correlation, the one that ``c_126``
+multiplies. The code period of the first path that it matched starts with
+``c_0`` on sample ``S - 504``, and the preamble repeats it every 508 samples.
+``N`` is the ``WIN_LEN`` that the window ran with, which is the register's value
+unless it was written after the window. The count wraps after 2\ :sup:`32`
+beats, which is 34.4 s at one beat per ``clk_adc`` cycle, so ``S`` and the
+difference of two events' ``S`` are taken modulo 2\ :sup:`34`.
+
+For example, after a core reset with ``WIN_LEN`` = 8, a START executed before
+the first beat is accepted lets beats 0 to 126 fill the lanes, and the window
+takes beats 127 to 1,142. Its event then has ``T`` = 1,143. A first path at lag
+100 gives ``S`` = 4 x (1,143 - 1,016) + 100 = 608, which is sample 0 of beat 152,
+the beat of lag index 25 in the window's first symbol.
+
+A read of ``EVENT`` also keeps the time of the word that it returns, and
+``EVENT_TIME`` then returns the time kept by the latest read of ``EVENT``, even
+when new events have been raised since. A host that reads ``EVENT`` and then
+``EVENT_TIME`` therefore gets the two halves of one event. Reads of
+``EVENT_TIME`` change nothing, so a repeated read returns the same time, and
+reads and writes of other addresses change nothing either. Before the first read
+of ``EVENT`` after a core reset, ``EVENT_TIME`` returns the time of the event
+that ``EVENT`` holds in that cycle, which is 0 until the first event. A core
+reset clears the kept time.
+
+A window that completes without an event leaves ``EVENT_TIME`` alone. A window
+abandoned by a STOP, an input loss or a core reset has no event and no time.
+In continuous mode, with no STOP or input loss in between, the times of two
+events differ by a multiple of 127N. A time of 0 after the first event means
+that the window's last beat brought the count to 2\ :sup:`32`, and differences
+of ``S`` modulo 2\ :sup:`34` are exact only for events less than 2\ :sup:`32`
+beats apart.
+
 Register port
 -------------
 
@@ -302,7 +354,7 @@ read-only fields are ignored.
      - ``ID``
      - 31:16, 15:8, 3:0
      - RO
-     - 0x50AC, 0x01, ``SAMPLE_W``
+     - 0x50AC, 0x02, ``SAMPLE_W``
      - Block code, revision, requantized sample width
    * - 0x001
      - ``CTRL``
@@ -413,6 +465,13 @@ read-only fields are ignored.
      - RO
      - 0
      - Completed windows with no event, modulo 65,536
+   * - 0x00C
+     - ``EVENT_TIME``
+     - 31:0
+     - RO
+     - 0
+     - ``ACCEPTED`` after the last beat of the event's window (section "Event
+       time")
    * - 0x010 to 0x017
      - ``CODE0`` to ``CODE7``
      - 31:0
@@ -482,7 +541,21 @@ Where requests meet
    * - ``STATUS`` write-one-to-clear as a flag sets
      - The flag stays set.
    * - ``EVENT`` read as an event is raised
-     - The read returns the old or the new event word. Which one is free.
+     - The read returns the old or the new event word. Which one is free. The
+       time that the read keeps for ``EVENT_TIME`` belongs to the word returned.
+   * - New event between reads of ``EVENT`` and ``EVENT_TIME``
+     - ``EVENT_TIME`` returns the time of the word that ``EVENT`` returned.
+   * - ``EVENT_TIME`` read as an event is raised, before the first ``EVENT``
+       read after a core reset
+     - The read returns the old or the new event's time. Which one is free.
+   * - ``rst_reg_n`` between reads of ``EVENT`` and ``EVENT_TIME``
+     - The kept time is not affected. An ``EVENT_TIME`` read that executes
+       twice (see the rows on ``rst_reg_n``) returns the same time both times.
+   * - START as chain A beats arrive
+     - The first fill beat is the first beat accepted after the START executes.
+       Its number lies between ``ACCEPTED`` read before the START is requested
+       and ``ACCEPTED`` read after its ``reg_ack``. ``EVENT_TIME`` gives the
+       exact figure afterwards, as ``T - 127N - 127``.
    * - Register request during ``rst_core_n``
      - The request waits unacknowledged until the core leaves reset, and then executes
        once, on the reset state. A request whose acknowledge had not reached the
@@ -537,7 +610,7 @@ reset must be seen by ``clk_adc``, the ADC reset by ``clk_core``, and the regist
 clears only ``clk_reg`` logic. Any two or all three resets may overlap.
 
 Each synchronizer has two stages, so the logic behind a reset pin first acts at the
-third rising edge of its own clock after the pin rises. We count edges from the
+third rising edge of its own clock after the pin rises. Edges are counted from the
 release, and the first rising edge after it is edge 1. The table gives what is then
 seen at the ports. The counts are exact for a release at least 1 ns from every rising
 edge of the clock concerned. A release closer to an edge can act one edge later,

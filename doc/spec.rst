@@ -12,8 +12,8 @@ to its neighbor.
 
 The block is hardened flat as one level, ``messina_pac``, in IHP SG13G2 at
 140 MHz. It holds about 31,000 standard cells and eight two-port SRAM macros. At
-that size a flat layout runs in minutes, and we avoid partition views and budget
-splits between levels.
+that size a flat layout runs in minutes, so the block has no partition views and
+no budget splits between levels.
 
 Everything that is seen at the ports and registers is specified in the page
 *Messina-PAC interface*. This page refers to its sections by name and does not
@@ -142,7 +142,7 @@ Accept and bubbles
 ~~~~~~~~~~~~~~~~~~
 
 The core pops one word in every clk_core cycle in which the FIFO is not empty,
-and we call that cycle an accept. Sample ``p`` of the word goes to lane ``p``.
+and that cycle is called an accept. Sample ``p`` of the word goes to lane ``p``.
 Since 140 MHz is faster than 124.8 MHz, about one cycle in nine
 (1 - 124.8 / 140 = 10.9%) has no accept. That cycle is a bubble.
 
@@ -197,7 +197,7 @@ Every term is the sample, its bitwise inverse or zero. The +1 that completes
 each negation is added once per tree as a constant, the number of -1
 coefficients, which the register file computes when the code is written and
 which the rotation does not change. The 127 terms and the constant make 128
-rows, which need eleven levels of 3:2 compressors. We cut the tree where it is
+rows, which need eleven levels of 3:2 compressors. The tree is cut where it is
 narrowest that timing allows, into three stages of four, four and three levels,
 and the final carry-propagate adder takes a fourth cycle of its own to give
 ``y_p`` in ``SAMPLE_W`` + 7 bits. The library has no full-adder cell, so each
@@ -403,6 +403,77 @@ so no address decode stands in the multiplexer's path. For a CIR read it decodes
 the lag, waits for a free cycle of the bank's port B, reads both macros at the
 readout half and returns {Q, I}.
 
+Event time
+~~~~~~~~~~
+
+Release 1.3 adds ``EVENT_TIME`` (section "Event time" of the interface page).
+The event of a window is raised up to 200 cycles after the window's last beat,
+while ``ACCEPTED`` moves on, so the count is taken at the last beat and carried
+to the event in three registers of ``u_regfile``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Register
+     - Flops
+     - Loads
+   * - ``window_time``
+     - 32
+     - ``ACCEPTED`` in the cycle after a window's last beat is accepted, when the
+       count already holds that beat
+   * - ``event_time``
+     - 32
+     - ``window_time`` at the edge that loads the event word
+   * - ``kept_time``
+     - 32
+     - ``event_time`` on a read of ``EVENT``
+   * - ``time_kept``
+     - 1
+     - Set on the first read of ``EVENT`` after a core reset
+   * - ``time_select``
+     - 1
+     - The read select of address 0x00C, beside ``read_select``
+
+The last beat is marked by ``u_seq``'s output register towards the lanes
+(``lane_valid`` and ``lane_tag``), which loads in every cycle. Its tag holds the
+last-symbol flag and lag index 126 in exactly the cycle after that accept, bubbles
+or not, and ``u_seq`` gives the decode to ``u_regfile`` as ``window_end``.
+``u_search`` gives the condition that loads its event word as ``event_raise``, so
+``event_time`` changes at the same edge as ``evt_data`` and ``EVENT``, and
+``evt_valid`` gains no load. A read of ``EVENT`` keeps ``event_time`` in the
+cycle in which the bridge takes the reply, so the kept time always belongs to
+the word returned. ``EVENT_TIME`` returns ``kept_time`` once ``time_kept`` is
+set, and ``event_time`` before.
+
+``window_time`` is rewritten at the next window's last beat, at least 2 x 127
+accepts and so at least 254 cycles later, after the event deadline of 200
+cycles. A window that misses rewrites it and raises nothing, so ``event_time``
+keeps the earlier event. A STOP, an input loss or a core reset before the last
+beat leaves no last beat to mark.
+
+Each of the three 32-bit registers is behind a ``clock_gate`` of its own, with
+the load as the enable, as the code words are, and clears on ``rst_core_n``.
+``time_kept`` sits on the free clock and clears on ``rst_core_n`` too, and
+``time_select`` sits on the read select's gated clock. All 98 flops are
+``clk_core`` scan flops, and nothing new crosses between clocks. Two new paths
+are long: ``window_end`` from ``u_seq`` above the macro strip and
+``event_raise`` from ``u_search`` to the gate enables beside ``u_regfile``, each
+from a flop through a few gates and up to about 1 mm of wire in the whole cycle.
+The others are short: a free-clock flop into a gated one (``ACCEPTED`` into
+``window_time``), between the gated registers, and from them into the reply word
+through one more term of the read multiplexer. Hold on the short ones is repaired
+in layout, in both modes and at both corners, like any other.
+
+``ACCEPTED`` is read-only and clears only on a core reset, so no bench run can
+reach its wrap after 2\ :sup:`32` beats. ``make event-time-wrap`` instead
+simulates the RTL with the count forced close to 2\ :sup:`32` after a reset, so
+that one window ends with the count at exactly 0 and a later one with a time
+below 127N, and checks ``EVENT_TIME`` and the first-path sample against the
+bench's placement of the path. It forces a signal inside the design,
+which the sign-off bench may not, and it runs beside it, in CI and in
+``make signoff``.
+
 Lag and index conventions
 -------------------------
 
@@ -510,8 +581,8 @@ drain stay out of the time base, because the offered rate itself is only
 
 ``SAMPLE_W`` (3 to 5, planned 4) is the parameter that moves size most. It sets
 the width of the FIFO, the sample storage and the trees. Trial synthesis counts the
-cells at 4 bits, and we then set it within 3 to 5 to come nearest to about
-31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,062 at
+cells at 4 bits, and the width is then set within 3 to 5 to come nearest to
+about 31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,062 at
 5, so the block is built at 3 bits. The outline follows from that and is fixed
 at RTL freeze. Release 1.0 synthesized to 35,844 cells with 7,098 flops, and
 release 1.1 to 37,419 cells with 7,379 flops (run r15), and release 1.2 to
@@ -633,9 +704,9 @@ figure must stay within 62.7 mW.
 
 The code bus costs release 1.1 its buffers (most of the 6.32 mW of other
 buffers), the switching of about 92 pF of wire, and most of its glitch power.
-We weighed ways of giving the terms their coefficients from nearby against the
-flops and clock trees that they add, each as a trial layout with the flow's
-estimates at placement and after the clock tree (run record r17). A copy of
+Trial layouts weighed ways of giving the terms their coefficients from nearby
+against the flops and clock trees that they add, with the flow's estimates at
+placement and after the clock tree (run record r17). A copy of
 the rotating code in every lane cut the glitch power by about a third and took
 the buffers off the bus, but its 762 flops and their trees cost more than
 that. A copy for each pair of lanes, or a floorplan that mixes the lanes, did
@@ -875,6 +946,8 @@ all flops shift in scan.
      - From the first beat of a last symbol to the event or miss
    * - Register groups
      - A write to the group
+   * - ``window_time``, ``event_time``, ``kept_time``
+     - A window's last beat, an event, a read of ``EVENT``
 
 Only the groups in the first two rows use the accept. A later stage gated on the
 accept would load a cycle late after a bubble and add its result into the wrong
@@ -1236,3 +1309,62 @@ All budgets are at the slow corner (1.08 V, 125 °C).
      - 7.142 - 3.7 - 0.22 = 3.22 ns from the event flops to the pin
    * - Register port
      - 15.625 - 8.6 - 0.5 = 6.525 ns, about 6.5 ns each way
+
+Engineering change of release 1.3
+---------------------------------
+
+Release 1.3 adds the event time stamp as an engineering change on release 1.2's
+routed database. The release 1.2 cells stay where they are, and only the change
+is placed and routed into the free space around them, so the frozen outline,
+pins, placement and clock tree of release 1.2 carry over.
+
+The design's ``rtl/``, ``tb/`` and ``model/`` stay at release 1.2, so that make
+still rebuilds its database. The change to the RTL, the testbench and the model
+is the patch ``eco/event_time.patch``, which make applies to a copy of those
+folders in ``build/eco/source``, with a ``design.json`` that names the copies.
+The steps are:
+
+1. Base. ``make eco-base`` extracts commit d140939 (release 1.2) from the
+   repository into ``build/eco/base`` and builds its final layout there with its
+   own make and 8 threads. The build stops unless the final DEF has release
+   1.2's SHA-256 (``f2429fe339c1f68a...``), and it fails with a message if the
+   checkout does not hold that commit.
+2. Synthesis of the patched RTL with the release's synthesis script and
+   constraints. Its netlist is the sign-off's synthesized netlist.
+3. Patch. ``scripts/eco_patch.py`` pairs the new netlist's gates with release
+   1.2's synthesized netlist, starting from the registers, ports and macro pins,
+   which keep their names. A new gate is paired with an old one of the same
+   function whose inputs are paired. The unpaired gates in the fan-in cones of
+   the new registers, and of the registers whose data input is unpaired, form
+   the patch. It is written as a layout script that creates those cells,
+   connects them to the nets that the paired cells drive in the routed database,
+   and moves each changed register's data pin. Old gates left without a load are
+   then removed, with the repair buffers that fed only them.
+4. Placement. Fillers are removed and every release 1.2 cell is locked. Each new
+   cell starts at the mean position of the cells that it connects to, and the
+   detailed placer legalizes it, with the yield rules' padding, in free sites.
+5. Clock and scan. The new clock gates and ``time_kept`` join ungated
+   ``clk_core`` leaf nets near them that drive fewer than 8 sinks, and
+   ``time_select`` a leaf of the read select's gated clock with fewer than 8.
+   Each new gate drives its 32 flops through four leaf buffers, one for each
+   group of 8 flops by position, and the net from the gate to them is a clock
+   trunk, with the trunk rule and Metal4 and Metal5 guides. Other new pins join
+   the nearest net of their driver's buffer tree that has room. New flops are
+   scan flops. Each goes into a link between two ``clk_core`` flops, none of
+   them a synchronizer stage, taking the shortest chain among the links that
+   add least wire, and the chain report is written again.
+6. Routing. The changed nets lose their wires and are routed again by the
+   incremental global router and the detailed router, with the trunk guides and
+   the reserved-track obstructions of release 1.2, and antennas are repaired as
+   in the route stage. Release 1.2's own ECO stage then runs on the result:
+   hold repair on the extracted parasitics of both corners in both modes, and
+   the trunk layer and spacing checks with their reroutes. Fillers, the GDS and
+   the views follow as in the release's finish and views steps.
+
+The sign-off configuration ``signoff/messina_pac_eco.toml`` has the same limits
+as release 1.2, the patched design, and a ``[frozen]`` table whose start is the
+base's final DEF. It keeps the ports, pins, pin order, outline, placement and
+clock tree. Its exceptions name each removed cell and each sink added to the
+release 1.2 clock tree, with the reason. The sign-off's equivalence check
+against the patched RTL's synthesis and its check against the patched RTL prove
+the patch.
