@@ -33,7 +33,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci ci-steps signoff signoff-layout sim clean FORCE \
-        eco-base eco-source eco-synth eco-change eco-layout eco-flow
+        eco-base eco-source eco-synth eco-change eco-layout eco-exceptions
 
 all: finish
 
@@ -278,8 +278,10 @@ ci: eco-source
 .NOTPARALLEL: ci-steps
 ci-steps: bench event-time-wrap place place-check equivalence early floorplan-check
 
-# Full sign-off of release 1.3: the base layout, the change on it and the sign-off
+# Full sign-off of release 1.3: the base layout, the change on it and the sign-off. The
+# configuration's [frozen] exceptions must be those of the change just built.
 signoff: eco-layout
+	python3 scripts/frozen_exceptions.py --check $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
 	$(ECO_MAKE) signoff-layout event-time-wrap
 
 # Sign-off of a layout
@@ -410,13 +412,12 @@ eco-synth: eco-source
 # placed, clocked, stitched and routed. The release's own ECO and finish stages follow.
 # Synthesis runs in a make call of its own ahead of the change, whose stamp hashes its netlist.
 ECO_CHANGE := $(ECO_BUILD)/change
-$(eval $(call stamp_rule,$(ECO_BUILD)/stamps/change.sha,$(FLOW_DIR)/change.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/eco_patch.py $(ECO_BASE)/final.def $(ECO_BASE)/synth.v $(ECO_BUILD)/synth/synth.v,$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(ECO_BUILD)/stamps/change.sha,$(FLOW_DIR)/change.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/eco_patch.py $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BUILD)/synth/synth.v,$(TOOL_VERSIONS)))
 
 $(ECO_BUILD)/6_route.odb $(ECO_BUILD)/6_route.def &: $(ECO_BUILD)/stamps/change.sha
 	rm -rf $(ECO_CHANGE)
 	mkdir -p $(ECO_CHANGE) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	python3 scripts/eco_patch.py --old $(ECO_BASE)/synth.v --new $(ECO_BUILD)/synth/synth.v \
-	  --placed $(ECO_BASE)/final.v --out $(ECO_CHANGE)
+	python3 scripts/eco_patch.py --new $(ECO_BUILD)/synth/synth.v --placed $(ECO_BASE)/final.v --out $(ECO_CHANGE)
 	FLOW_BUILD=$(ECO_BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS) ECO_START=$(ECO_BASE)/final.odb \
 	  ECO_CHANGE=$(ECO_CHANGE) ECO_CHAINS=$(ECO_BASE)/scan_chains.txt \
 	  $(LAYOUT) -log $(ECO_BUILD)/logs/change.log $(FLOW_DIR)/change.tcl
@@ -427,4 +428,8 @@ eco-change: eco-base eco-synth
 
 eco-layout: eco-change
 	$(ECO_MAKE) finish views
+
+# The [frozen] exceptions of the sign-off configuration, from the change stage's report
+eco-exceptions:
+	python3 scripts/frozen_exceptions.py $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
 endif

@@ -551,6 +551,10 @@ Where requests meet
    * - ``rst_reg_n`` between reads of ``EVENT`` and ``EVENT_TIME``
      - The kept time is not affected. An ``EVENT_TIME`` read that executes
        twice (see the rows on ``rst_reg_n``) returns the same time both times.
+   * - ``rst_reg_n`` during a read of ``EVENT``
+     - A read that the core had begun completes there and keeps its word's
+       time, although its reply is dropped. After ``rst_reg_n`` the host must
+       read ``EVENT`` again before it reads ``EVENT_TIME``.
    * - START as chain A beats arrive
      - The first fill beat is the first beat accepted after the START executes.
        Its number lies between ``ACCEPTED`` read before the START is requested

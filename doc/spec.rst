@@ -467,10 +467,11 @@ in layout, in both modes and at both corners, like any other.
 
 ``ACCEPTED`` is read-only and clears only on a core reset, so no bench run can
 reach its wrap after 2\ :sup:`32` beats. ``make event-time-wrap`` instead
-simulates the RTL with the count forced close to 2\ :sup:`32` after a reset, so
-that one window ends with the count at exactly 0 and a later one with a time
-below 127N, and checks ``EVENT_TIME`` and the first-path sample against the
-bench's placement of the path. It forces a signal inside the design,
+simulates the RTL with the count forced close to 2\ :sup:`32` after a core
+reset, so that one window ends with the count at exactly 0 and the next one just
+after the wrap, and after a second reset and force a window spans the wrap and
+ends with a time below 127N. It checks ``EVENT_TIME`` and the first-path sample
+against the placement of the path. It forces a signal inside the design,
 which the sign-off bench may not, and it runs beside it, in CI and in
 ``make signoff``.
 

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 04:55:40.830346278 +0000
-+++ b/design.json	2026-12-24 05:04:09.231546729 +0000
+--- a/design.json
++++ b/design.json
 @@ -43,7 +43,8 @@
        "+test=search",
        "+test=resets",
@@ -12,8 +12,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/spec.rst",
 diff -ruN a/model/pac_model_pkg.sv b/model/pac_model_pkg.sv
---- a/model/pac_model_pkg.sv	2026-12-24 04:55:40.831649548 +0000
-+++ b/model/pac_model_pkg.sv	2026-12-24 04:59:50.844647337 +0000
+--- a/model/pac_model_pkg.sv
++++ b/model/pac_model_pkg.sv
 @@ -5,6 +5,7 @@
    localparam int LAG_COUNT = 508;
    localparam int LANE_COUNT = 4;
@@ -95,20 +95,20 @@ diff -ruN a/model/pac_model_pkg.sv b/model/pac_model_pkg.sv
 +
 +    // A read of EVENT keeps the time of the word that it returned. The read can meet an
 +    // event being raised and return the word before it, so the latest event with that word
-+    // since the previous read or the core reset is taken.
++    // since the previous read or the core reset is taken. A word of 0 with no such event
++    // is the block's state before its first event.
 +    function void read_event(bit [31:0] word);
 +      int oldest;
-+      int index;
++      bit found;
 +      oldest = kept_event > first_since_reset ? kept_event : first_since_reset;
-+      index = current_event;
-+      for (int k = current_event; k >= oldest && k >= 0; k--)
++      found = 0;
++      for (int k = current_event; k >= oldest && !found; k--)
 +        if (events[k] == word) begin
-+          index = k;
-+          break;
++          kept_event = k;
++          found = 1;
 +        end
-+      if (word == '0 && kept_event < 0 && (index < 0 || events[index] != word))
-+        index = -1;
-+      kept_event = index;
++      if (!found)
++        kept_event = word == '0 ? -1 : current_event;
 +      time_kept = 1;
 +    endfunction
 +
@@ -148,8 +148,8 @@ diff -ruN a/model/pac_model_pkg.sv b/model/pac_model_pkg.sv
        else
          missed++;
 diff -ruN a/rtl/acq_seq.sv b/rtl/acq_seq.sv
---- a/rtl/acq_seq.sv	2026-12-24 04:55:40.830534170 +0000
-+++ b/rtl/acq_seq.sv	2026-12-24 04:55:49.574841092 +0000
+--- a/rtl/acq_seq.sv
++++ b/rtl/acq_seq.sv
 @@ -21,6 +21,7 @@
    output logic                  lane_valid,
    output logic [8*SAMPLE_W-1:0] lane_beat,
@@ -169,8 +169,8 @@ diff -ruN a/rtl/acq_seq.sv b/rtl/acq_seq.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/messina_pac.sv b/rtl/messina_pac.sv
---- a/rtl/messina_pac.sv	2026-12-24 04:55:40.830641030 +0000
-+++ b/rtl/messina_pac.sv	2026-12-24 04:55:53.398537654 +0000
+--- a/rtl/messina_pac.sv
++++ b/rtl/messina_pac.sv
 @@ -56,6 +56,8 @@
    logic                       lane_valid;
    logic [BEAT_W-1:0]          lane_beat;
@@ -206,8 +206,8 @@ diff -ruN a/rtl/messina_pac.sv b/rtl/messina_pac.sv
      .threshold      (threshold),
      .noise_valid    (noise_valid),
 diff -ruN a/rtl/peak_search.sv b/rtl/peak_search.sv
---- a/rtl/peak_search.sv	2026-12-24 04:55:40.830954256 +0000
-+++ b/rtl/peak_search.sv	2026-12-24 04:55:49.575240499 +0000
+--- a/rtl/peak_search.sv
++++ b/rtl/peak_search.sv
 @@ -27,6 +27,7 @@
    output logic        noise_valid,
    output logic        evt_valid,
@@ -227,8 +227,8 @@ diff -ruN a/rtl/peak_search.sv b/rtl/peak_search.sv
                         || searching || window_done;
  
 diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
---- a/rtl/reg_file.sv	2026-12-24 04:55:40.831078328 +0000
-+++ b/rtl/reg_file.sv	2026-12-24 04:55:49.575521566 +0000
+--- a/rtl/reg_file.sv
++++ b/rtl/reg_file.sv
 @@ -30,6 +30,8 @@
    output logic [8:0]   fp_span,
    output logic         noise_clear,
@@ -354,8 +354,8 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
        read_word |= {32{read_select[CODE_SELECT+w]}} & code_words[32*w +: 32];
      end
 diff -ruN a/tb/tb_messina_pac.sv b/tb/tb_messina_pac.sv
---- a/tb/tb_messina_pac.sv	2026-12-24 04:55:40.831505007 +0000
-+++ b/tb/tb_messina_pac.sv	2026-12-24 05:04:36.643252388 +0000
+--- a/tb/tb_messina_pac.sv
++++ b/tb/tb_messina_pac.sv
 @@ -9,6 +9,7 @@
    localparam real REG_RESET_NS = 62.5;
    localparam int EVENT_DEADLINE_CYCLES = 200;
@@ -561,7 +561,7 @@ diff -ruN a/tb/tb_messina_pac.sv b/tb/tb_messina_pac.sv
 +    function void check_spacing(string label, logic [31:0] earlier, logic [31:0] later, int windows);
 +      logic [31:0] expected;
 +      expected = 32'(windows * CODE_LENGTH * model.win_len);
-+      if (later - earlier != expected || (later - earlier) % 32'(CODE_LENGTH * model.win_len) != 0)
++      if (later - earlier != expected)
 +        fail($sformatf("%s: event times %0d and %0d are %0d beats apart, expected %0d", label, earlier, later,
 +                       later - earlier, expected));
 +    endfunction
@@ -942,8 +942,8 @@ diff -ruN a/tb/tb_messina_pac.sv b/tb/tb_messina_pac.sv
      endcase
      finish_bench();
 diff -ruN a/tests/event_time/event_time_wrap_tb.sv b/tests/event_time/event_time_wrap_tb.sv
---- a/tests/event_time/event_time_wrap_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tests/event_time/event_time_wrap_tb.sv	2026-12-24 05:05:31.673313220 +0000
+--- a/tests/event_time/event_time_wrap_tb.sv
++++ b/tests/event_time/event_time_wrap_tb.sv
 @@ -0,0 +1,341 @@
 +// EVENT_TIME and the first-path sample across the wrap of ACCEPTED after 2**32 beats
 +`timescale 1ns/1ps

@@ -699,6 +699,12 @@ puts $report "pins_at_fanout_limit $crowded"
 dict for {name master} $removed {
   puts $report "removed $name $master"
 }
+foreach inst $new_registers {
+  puts $report "added_register [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $clock_buffers {
+  puts $report "added_leaf_buffer [$inst getName] [[$inst getMaster] getName]"
+}
 foreach item $stitched {
   puts $report "stitched [join $item { }]"
 }

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Functional patch for a routed database: the logic of a new synthesis that the old one lacks.
 
-Both synthesized netlists are simulated on the same random values of the registers, ports
-and macro outputs, which keep their names, at several densities of ones, so that one-hot
-selects and wide ORs show their differences too. A register, macro or output whose inputs
-then differ, or read a new register, has changed. Its fan-in cone is taken from the new
-netlist back to nets that the old netlist also computes (the same signature, or the same
-gate on paired inputs, and no new register behind them), and those nets are taken at their
-drivers in the routed database. New registers come with their cones. The result is a list of commands for the layout's change stage. A mistake here is
+The new synthesis and the netlist of the routed database are simulated on the same random
+values of the registers, ports and macro outputs, which keep their names, at several
+densities of ones, so that one-hot selects and wide ORs show their differences too. The
+database's own netlist is the reference, because its repairs resized, buffered and rebuilt
+gates under their synthesis names. A register, macro or output whose inputs then differ, or
+read a new register, has changed. Its fan-in cone is taken from the new netlist back to nets
+that the database also computes (the same signature, or the same gate on paired inputs, and
+no new register behind them), and those nets are joined at their drivers. New registers come
+with their cones. The result is a list of commands for the layout's change stage. A mistake here is
 caught by the sign-off's equivalence checks, which prove the patched netlist.
 """
 
@@ -27,7 +29,7 @@ LIB_PIN = re.compile(r"^\s*(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)")
 DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
 FUNCTION = re.compile(r"^\s*function\s*:\s*\"([^\"]*)\"")
 
-SEQUENTIAL = re.compile(r"^sg13g2_(s?df\w+|dl\w+|s?lgcp_\d+)$|^RM_")
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df\w+|dl(?!y)\w+|s?lgcp_\d+)$|^RM_")
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 TIE = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 CONSTANT = {"1'b0": 0, "1'b1": 1, "1'h0": 0, "1'h1": 1}
@@ -208,11 +210,11 @@ class Netlist:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--old", required=True, help="synthesized netlist of the layout's release")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--placed", required=True, help="netlist written from the routed database")
     parser.add_argument("--lib", action="append", default=[], help="Liberty files")
     parser.add_argument("--scan-map", default="sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1,sg13g2_dfrbp_1:sg13g2_sdfrbp_1")
+    parser.add_argument("--inserted", default="scan_out", help="outputs that the layout added or rewired")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -220,22 +222,20 @@ def main():
     libs = args.lib or [os.path.join(kit, "sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"),
                         os.path.join(kit, "sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib")]
     outputs, functions = read_liberty(libs)
-    old = Netlist(args.old, outputs)
     new = Netlist(args.new, outputs)
-    placed = Netlist(args.placed, outputs)
+    old = Netlist(args.placed, outputs)
     scan_map = dict(item.split(":") for item in args.scan_map.split(","))
     old_values = old.simulate(functions)
     new_values = new.simulate(functions)
 
-    # Old nets that the routed database still drives, by signature and by gate
+    # Nets of the database by signature, each taken at the root of its buffer tree
     def database_net(net):
         if net in CONSTANT:
             return True
         driver = old.driver.get(net)
         if driver is None:
             return net in old.inputs
-        master = old.cells[driver[0]][0]
-        return master in TIE or (driver[0] in placed.cells and not BUFFER.match(master))
+        return not BUFFER.match(old.cells[driver[0]][0])
 
     def informative(value):
         ones = bin(value).count("1")
@@ -255,7 +255,7 @@ def main():
 
     by_gate = {}
     for name, (master, pins) in old.cells.items():
-        if SEQUENTIAL.match(master) or BUFFER.match(master) or master in TIE or name not in placed.cells:
+        if SEQUENTIAL.match(master) or BUFFER.match(master) or master in TIE or not pins:
             continue
         key = (function_class(master), tuple(sorted((pin, canon(net)) for pin, net in old.input_pins(name).items())))
         for pin, net in pins.items():
@@ -310,7 +310,7 @@ def main():
             if master in TIE:
                 result = "1'b1" if TIE[master] else "1'b0"
             elif SEQUENTIAL.match(master):
-                if cell in old.cells and cell in placed.cells:
+                if cell in old.cells:
                     result = old.cells[cell][1].get(pin)
             elif BUFFER.match(master):
                 result = pair(pins["A"])
@@ -340,12 +340,16 @@ def main():
             old_net = old_pins.get(pin)
             if old_net is None or new_values[net] != old_values[old_net] or reads_new_register(net):
                 changed.append((name, pin, net))
+    # Scan lockup latches are the layout's own
     missing = sorted(name for name, (master, _) in old.cells.items()
-                     if SEQUENTIAL.match(master) and name not in new.cells)
+                     if SEQUENTIAL.match(master) and name not in new.cells and not name.startswith("scan_lockup_"))
     if missing:
-        raise PatchError(f"registers of the old netlist are gone: {' '.join(missing[:10])}")
-    changed_outputs = [port for port in sorted(new.outputs & old.outputs) if new_values[port] != old_values[port]]
+        raise PatchError(f"registers of the database are not in the new netlist: {' '.join(missing[:10])}")
+    inserted = tuple(args.inserted.split(","))
+    changed_outputs = [port for port in sorted(new.outputs & old.outputs)
+                       if new_values[port] != old_values[port] and not port.startswith(inserted)]
     if changed_outputs or new.outputs != old.outputs or new.inputs != old.inputs:
+        print(f"ECO-PATCH outputs that differ: {' '.join(changed_outputs[:10])}")
         raise PatchError("the ports or the logic of output ports change, which a patch of register cones does not cover")
 
     # Commands
@@ -353,6 +357,9 @@ def main():
     patch_gates = []
     new_nets = {}
     references = {}
+    gate_inputs = {}
+    net_drivers = {}
+    connections = []
 
     def format_ref(ref):
         return "{" + " ".join("{" + part + "}" for part in ref) + "}"
@@ -399,10 +406,13 @@ def main():
                 patch_gates.append(cell)
                 instance = "eco_" + cell.strip("_")
                 commands.append(f"eco_cell {{{instance}}} {master}")
+                gate_inputs[instance] = (master, {})
                 for output_pin, output_net in pins.items():
                     if is_output(outputs, master, output_pin) and output_net:
+                        net_drivers[new_net(output_net)[1]] = ("gate", instance, output_pin)
                         commands.append(f"eco_connect {{{instance}}} {output_pin} {format_ref(new_net(output_net))}")
                 for input_pin, input_net in sorted(new.input_pins(cell).items()):
+                    gate_inputs[instance][1][input_pin] = reference(input_net)
                     commands.append(f"eco_connect {{{instance}}} {input_pin} {format_ref(reference(input_net))}")
         references[net] = result
         return result
@@ -412,17 +422,50 @@ def main():
         commands.append(f"eco_register {{{name}}} {scan_map.get(master, master)}")
         for pin, net in pins.items():
             if is_output(outputs, master, pin) and net:
+                net_drivers[new_net(net)[1]] = ("register", name, pin)
                 commands.append(f"eco_connect {{{name}}} {pin} {format_ref(new_net(net))}")
     for name in new_registers:
         for pin, net in sorted(new.input_pins(name).items()):
+            connections.append((name, pin, net, reference(net)))
             commands.append(f"eco_connect {{{name}}} {pin} {format_ref(reference(net))}")
     for name, pin, net in changed:
+        connections.append((name, pin, net, reference(net)))
         commands.append(f"eco_move {{{name}}} {pin} {format_ref(reference(net))}")
+
+    # The patched database must give every joined pin the new netlist's function
+    compiled = {}
+    patched = {}
+
+    def value_of(ref):
+        kind = ref[0]
+        if kind == "const":
+            return MASK if ref[1] == "1" else 0
+        if kind == "port":
+            return old_values[ref[1]]
+        if kind == "pin":
+            return old_values[old.cells[ref[1]][1][ref[2]]]
+        name = ref[1]
+        if name not in patched:
+            source = net_drivers[name]
+            if source[0] == "register":
+                patched[name] = leaf_value(f"cell {source[1]} {source[2]}")
+            else:
+                master, inputs = gate_inputs[source[1]]
+                key = (master, source[2])
+                if key not in compiled:
+                    compiled[key] = compile_function(functions[key])
+                patched[name] = compiled[key]({pin: value_of(item) for pin, item in inputs.items()})
+        return patched[name]
+
+    wrong = [f"{name}/{pin}" for name, pin, net, ref in connections if value_of(ref) != new_values[net]]
+    if wrong:
+        raise PatchError(f"{len(wrong)} joined pins differ from the new netlist in simulation: {' '.join(wrong[:10])}")
+    print(f"ECO-PATCH {len(connections)} joined pins of the patched database simulate as the new netlist")
 
     # Results
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "patch.tcl"), "w") as handle:
-        handle.write(f"# Patch of {args.new} against {args.old}, written by scripts/eco_patch.py\n")
+        handle.write(f"# Patch of {args.new} against {args.placed}, written by scripts/eco_patch.py\n")
         handle.write("\n".join(commands) + "\n")
     masters = defaultdict(int)
     for cell in patch_gates:
