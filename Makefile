@@ -32,8 +32,8 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         power-with-glitches power-with-glitches-probe \
-        floorplan-check bench ci ci-steps signoff signoff-layout sim clean FORCE \
-        eco-base eco-source eco-synth eco-change eco-layout eco-exceptions
+        floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
+        eco-base eco-source eco-synth eco-change eco-layout eco-exceptions wrap-probe
 
 all: finish
 
@@ -202,6 +202,12 @@ clock-report: $(HANDOFF)/$(DESIGN).gds
 	  FLOW_BUILD=$(BUILD) CLOCK_CORNER=$$corner QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/clock_report.tcl || exit 1; \
 	done
 
+# Worst functional paths into, out of and through the logic of an engineering change
+change-paths: $(HANDOFF)/$(DESIGN).gds
+	for corner in slow fast; do \
+	  FLOW_BUILD=$(BUILD) PATHS_CORNER=$$corner QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/change_paths.tcl || exit 1; \
+	done
+
 # Shift-mode slack of the scan ports and lockup hops, at the slow and fast corners
 scan-timing: $(HANDOFF)/$(DESIGN).gds
 	for corner in slow fast; do \
@@ -244,7 +250,7 @@ power-with-glitches-probe:
 	@echo "power-with-glitches-probe: the figure fails both bad inputs"
 
 early: $(BUILD)/4_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $< --out $(BUILD)/signoff-early
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR := $(BUILD)/equivalence
@@ -282,7 +288,7 @@ ci-steps: bench event-time-wrap place place-check equivalence early floorplan-ch
 # configuration's [frozen] exceptions must be those of the change just built.
 signoff: eco-layout
 	python3 scripts/frozen_exceptions.py --check $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
-	$(ECO_MAKE) signoff-layout event-time-wrap
+	$(ECO_MAKE) -k signoff-layout change-paths event-time-wrap
 
 # Sign-off of a layout
 # The sign-off command first, then the project's own checks on the final netlist
@@ -368,7 +374,7 @@ ECO_BASE_DEF_SHA256 := f2429fe339c1f68af869886d2844d2b9a1d141b1af802a90a963580e2
 ECO_THREADS := 8
 
 # The layout of release 1.3, and the flow from its RTL that CI runs through placement
-eco_variables = BUILD=$(1) SYNTH_DIR=$(ECO_BUILD)/synth RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+eco_variables = BUILD=$(1) SYNTH_DIR=$(1)/synth RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
                 SIGNOFF_CONFIG=$(ECO_CONFIG) BASE_RTL="$(RTL)" \
                 WRAP_FILES="$(ECO_SOURCE)/model/pac_model_pkg.sv $(ECO_SOURCE)/tests/event_time/event_time_wrap_tb.sv"
 ECO_MAKE = $(MAKE) --no-print-directory $(call eco_variables,$(ECO_BUILD)) ECO_LAYOUT=1
@@ -428,6 +434,10 @@ eco-change: eco-base eco-synth
 
 eco-layout: eco-change
 	$(ECO_MAKE) finish views
+
+# The wrap test on release 1.2's RTL, which it must fail
+wrap-probe: eco-source
+	$(ECO_MAKE) event-time-wrap-probe
 
 # The [frozen] exceptions of the sign-off configuration, from the change stage's report
 eco-exceptions:
