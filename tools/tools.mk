@@ -45,7 +45,7 @@ comma := ,
 # Both run the kit's cell models without timing and the SRAM's functional model.
 CHECK_SIM = poppy sim --seed $(SEED) --threads 4 --build-threads 4 $(SIM_MODELS)
 SCAN_SIMULATE = $(CHECK_SIM) --top scan_shift_tb -I $(SCAN_SIM_DIR) tests/scan/scan_shift_tb.sv $(GATE_NETLIST)
-xcheck_simulate = $(CHECK_SIM) --top xcheck_tb tests/xcheck/xcheck_tb.sv $(1) +label=$(2)
+xcheck_simulate = $(CHECK_SIM) --top xcheck_tb $(XCHECK_BENCH) $(1) +label=$(2)
 
 # Layout hooks with the layout tool's own commands
 LAYOUT_HOOK_FILES := tools/hooks/route_trunks.tcl tools/hooks/cts_tree.tcl
