@@ -33,7 +33,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
-        eco-base eco-source eco-synth eco-change eco-layout eco-exceptions wrap-probe
+        eco-base eco-source eco-synth eco-change eco-layout eco-exceptions eco-figures wrap-probe
 
 all: finish
 
@@ -313,6 +313,7 @@ GATE_NETLIST ?= $(BUILD)/4_place.v
 CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 SCAN_SIM_DIR := build/scan_sim
 XCHECK_DIR := build/xcheck
+XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
 
 CHECK_TIMEOUT ?= 600
 
@@ -369,13 +370,14 @@ ECO_PATCH := eco/event_time.patch
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
+ECO_TESTS := tests/xcheck/xcheck_tb.sv
 ECO_BASE_COMMIT := d140939476fe82dead339089b0e6f913e5c24abd
 ECO_BASE_DEF_SHA256 := f2429fe339c1f68af869886d2844d2b9a1d141b1af802a90a963580e28e945c9
 ECO_THREADS := 8
 
 # The layout of release 1.3, and the flow from its RTL that CI runs through placement
 eco_variables = BUILD=$(1) SYNTH_DIR=$(1)/synth RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
-                SIGNOFF_CONFIG=$(ECO_CONFIG) BASE_RTL="$(RTL)" \
+                SIGNOFF_CONFIG=$(ECO_CONFIG) BASE_RTL="$(RTL)" XCHECK_BENCH=$(ECO_SOURCE)/$(ECO_TESTS) \
                 WRAP_FILES="$(ECO_SOURCE)/model/pac_model_pkg.sv $(ECO_SOURCE)/tests/event_time/event_time_wrap_tb.sv"
 ECO_MAKE = $(MAKE) --no-print-directory $(call eco_variables,$(ECO_BUILD)) ECO_LAYOUT=1
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory $(call eco_variables,$(ECO)/flow)
@@ -404,10 +406,10 @@ $(ECO_BASE)/final.def:
 # Sources: the patch on a copy, with a design.json that names the copies
 eco-source: $(ECO_SOURCE)/design.json
 
-$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) scripts/eco_source.py
+$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) $(ECO_TESTS) scripts/eco_source.py
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp --parents design.json $(RTL) $(BENCH_FILES) $(ECO_SOURCE)/
+	cp --parents design.json $(RTL) $(BENCH_FILES) $(ECO_TESTS) $(ECO_SOURCE)/
 	patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 scripts/eco_source.py $(ECO_SOURCE)
 
@@ -434,6 +436,11 @@ eco-change: eco-base eco-synth
 
 eco-layout: eco-change
 	$(ECO_MAKE) finish views
+
+# Pictures and tables of the documents from release 1.3's layout, with the picture of the change
+eco-figures:
+	$(ECO_MAKE) doc-figures
+	python3 scripts/change_picture.py $(ECO_BASE)/final.def $(ECO_BUILD)/final/final.def doc/images/change.png
 
 # The wrap test on release 1.2's RTL, which it must fail
 wrap-probe: eco-source

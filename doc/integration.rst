@@ -6,6 +6,54 @@ the chip carries one copy. This page gives what the chip needs to place,
 connect, time and test it. The ports and registers are specified in the page
 *Messina-PAC interface*, and the design in *Messina-PAC design specification*.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 adds the read-only register ``EVENT_TIME`` at word address 0x00C
+and raises ``ID``'s revision field to 0x02 (interface page, sections "Event
+time" and "Registers"). Ports, pins, outline, layers, budgets and the event
+port's timing are as in release 1.2. The change was made on release 1.2's
+routed layout, so release 1.2's cells and clock tree are where they were. The
+chip team must take these from release 1.3:
+
+- the GDS, the netlist, the SPEF and Liberty views and the abstract, since
+  cells, wires and arcs have changed around the register file,
+- new scan patterns, because 98 flops joined chains 3, 4 and 5 (32, 32 and 34
+  of them), which now hold 891 elements each, while the other five hold 857 to
+  861. A shift needs 891 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Change (run r22)
+     - Figure
+   * - Registers added
+     - 98 flops (``window_time``, ``event_time`` and ``kept_time`` of 32 bits,
+       ``time_kept``, ``time_select``) and 3 clock gates, all on clk_core
+   * - Gates from the new synthesis
+     - 228, on the 32 reply-word registers and the new ones
+   * - Cells added, removed, resized, moved
+     - @ADDED@, 233, 0, 0
+   * - Nets rerouted
+     - @NETS@
+   * - Leaf buffers added under the new gates
+     - 12
+   * - Worst new paths at the slow corner, setup and hold
+     - @SLOWPATHS@
+   * - Worst new paths at the fast corner, setup and hold
+     - @FASTPATHS@
+
+The removed cells are release 1.2's multiplexer of the reply word and its
+repair buffers, which drove nothing once the reply word took the new one. The
+picture shows where the change sits: the new registers beside ``u_regfile`` at
+the north edge, the new multiplexer's gates spread between the registers that it
+reads, and the buffers that the repairs added.
+
+.. image:: images/change.png
+   :width: 600
+   :alt: Cells that the change added and removed, over release 1.2's layout
+
 Outline and pins
 ----------------
 

@@ -586,8 +586,9 @@ cells at 4 bits, and the width is then set within 3 to 5 to come nearest to
 about 31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,062 at
 5, so the block is built at 3 bits. The outline follows from that and is fixed
 at RTL freeze. Release 1.0 synthesized to 35,844 cells with 7,098 flops, and
-release 1.1 to 37,419 cells with 7,379 flops (run r15), and release 1.2 to
-36,887 cells with 6,855 flops (run r19), well inside the ceiling of 62,000.
+release 1.1 to 37,419 cells with 7,379 flops (run r15), release 1.2 to
+36,887 cells with 6,855 flops (run r19), and release 1.3's RTL to 37,218 cells
+with 6,953 flops (run r22), well inside the ceiling of 62,000.
 
 Power
 -----
@@ -1244,6 +1245,12 @@ in functional mode, as in the RTL. Release 1.2 has 6,855 flops at 3 bits, so
 the chains hold 856 or 857 each. A synchronizer stage ahead of the last is
 exchanged into the chain of the stage that it feeds, for the nearest flop of
 that chain that is no synchronizer stage, so the counts stay equal.
+
+Release 1.3's engineering change adds 98 flops beside ``u_regfile`` without
+stitching the chains again. Each goes into a link of the chains that pass
+near, so the chains hold 857 to 891 flops and latches (run r22), and a shift
+takes 891 cycles rather than 857. The flow from release 1.3's RTL, which CI
+runs through placement, stitches 6,953 flops into chains of 869 or 870.
 
 - Every chain starts and ends on a clk_core flop, so the scan ports are timed
   against clk_core. The flops of another domain in the chain form one segment,
