@@ -14,7 +14,8 @@ a plan that gave every lane its own copy of the rotating code was reviewed
 first (C1 to C9), and trial layouts then replaced it by the plan that release
 1.2 carries, whose review gave T1 to T5. The plan of release 1.3, the event time
 stamp and its engineering change on release 1.2's routed layout, was reviewed
-before its RTL was written and gave E1 to E12.
+before its RTL was written and gave E1 to E12, and a review of release 1.2
+gave H1.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -367,7 +368,7 @@ selected by ``+test=NAME``.
      - The change stage gives the three nets the trunk rule and Metal4 and
        Metal5 guides, and release 1.2's ECO stage, which runs after it, checks
        every trunk's layers and mends them.
-     - Run r22: yield-rules report, trunk wire off its layers
+     - Run r23: yield-rules report, trunk wire off its layers
    * - E2
      - Rerouted nets beside the trunks near ``u_regfile`` can come closer than
        the trunk spacing next to a via stack, where the router falls back to the
@@ -375,7 +376,7 @@ selected by ``+test=NAME``.
      - high
      - Release 1.2's ECO stage runs in full after the change, with its trunk
        spacing measurement and reroutes, and fails on any pair left.
-     - Run r22: ECO stage and yield-rules report, trunk spacing misses
+     - Run r23: ECO stage and yield-rules report, trunk spacing misses
    * - E3
      - ``evt_valid`` at the east edge would select between ``window_time`` and
        ``event_time`` for about 65 loads 1.45 mm away, unbuffered, and the
@@ -386,7 +387,7 @@ selected by ``+test=NAME``.
        needs no select and ``evt_valid`` gains no load. The change stage buffers
        the nets that the patch loads and repairs its setup paths, with the
        release 1.2 cells held.
-     - Run r22: slew, capacitance and fanout checks, setup at both corners,
+     - Run r23: slew, capacitance and fanout checks, setup at both corners,
        hand-off view check on ``evt_*``
    * - E4
      - The plan gave ``time_kept`` no reset, so a time kept before a core reset
@@ -403,22 +404,22 @@ selected by ``+test=NAME``.
        the clock port or the read-select gate through buffers alone, and only
        with fewer than 8 sinks.
      - Sign-off gate-level simulation of every bench run on the final netlist
-       in run r22
+       in run r23
    * - E6
      - All 98 new flops by least wire go into the one or two chains that pass
        ``u_regfile``, and one chain would reach about 955 flops.
      - medium
      - Each flop takes the shortest chain among the links within 100 µm of
-       the least added wire. The chains hold 857 to 891 elements, and the Scan
+       the least added wire. The chains hold 856 to 891 flops, and the Scan
        section gives the lengths.
-     - Run r22: scan shift simulation through all eight chains
+     - Run r23: scan shift simulation through all eight chains
    * - E7
      - New flops are clocked about 0.1 ns after their leaves at the fast corner,
        so their scan hops miss hold in shift unless it is repaired.
      - medium
      - Release 1.2's ECO stage repairs hold on extracted parasitics in both
        modes at both corners after the change.
-     - Run r22: hold in ``shift`` at both corners and ``make scan-timing``
+     - Run r23: hold in ``shift`` at both corners and ``make scan-timing``
    * - E8
      - After a START in running traffic the first fill beat, and with it every
        ``EVENT_TIME``, could not be predicted from the interface page.
@@ -459,7 +460,15 @@ selected by ``+test=NAME``.
      - None. The change must land on the released layout, so the base is that
        commit's own files, checked by the final DEF's SHA-256, and the target
        says so when the commit is missing.
-     - ``make eco-base`` in runs r22 and r23
+     - ``make eco-base`` in runs r22 to r24
+   * - H1
+     - The specification and the interface page said that people had done what
+       the design does or what trials found ("we weighed", "we call", "we
+       avoid", "we then set", "we count").
+     - low
+     - Reworded in the design's own terms ("Trial layouts weighed", "that
+       cycle is called an accept").
+     - Documents of release 1.3
 
 The first pass also corrected three budgets without a failing case.
 

@@ -588,7 +588,7 @@ about 31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,06
 at RTL freeze. Release 1.0 synthesized to 35,844 cells with 7,098 flops, and
 release 1.1 to 37,419 cells with 7,379 flops (run r15), release 1.2 to
 36,887 cells with 6,855 flops (run r19), and release 1.3's RTL to 37,218 cells
-with 6,953 flops (run r22), well inside the ceiling of 62,000.
+with 6,953 flops (run r23), well inside the ceiling of 62,000.
 
 Power
 -----
@@ -1248,8 +1248,8 @@ that chain that is no synchronizer stage, so the counts stay equal.
 
 Release 1.3's engineering change adds 98 flops beside ``u_regfile`` without
 stitching the chains again. Each goes into a link of the chains that pass
-near, so the chains hold 857 to 891 flops and latches (run r22), and a shift
-takes 891 cycles rather than 857. The flow from release 1.3's RTL, which CI
+near, so three chains hold 889, 889 and 891 flops and the others 856 or 857
+(run r23), and a shift takes 891 cycles rather than 857. The flow from release 1.3's RTL, which CI
 runs through placement, stitches 6,953 flops into chains of 869 or 870.
 
 - Every chain starts and ends on a clk_core flop, so the scan ports are timed
@@ -1376,3 +1376,16 @@ clock tree. Its exceptions name each removed cell and each sink added to the
 release 1.2 clock tree, with the reason. The sign-off's equivalence check
 against the patched RTL's synthesis and its check against the patched RTL prove
 the patch.
+
+Run r23 gave these figures. The patch holds 101 registers (98 flops and 3 clock
+gates) and 228 gates of the new synthesis, and it moves the data pins of the 32
+reply-word registers. Sweeping removed 233 cells of release 1.2, its old
+reply-word multiplexer with the repair buffers that served it. The change stage
+added 264 buffers in its repairs and 12 leaf buffers, and release 1.2's ECO
+stage added the hold buffers, so the sign-off counts 901 cells added, 233
+removed, none resized or moved, and 2,253 nets routed again. The worst setup
+path is now the reply word's multiplexer, +0.468 ns at the slow corner, where
+release 1.2's worst was the first tree stage at +1.051 ns. The 96 flops behind
+the new gates are clocked up to 1.1 ns after the tree's mean at the slow corner,
+because the gates hang on leaves of a tree that the change did not balance
+again, and hold repair absorbed the difference on their short paths.

@@ -235,6 +235,29 @@ the workload run at the typical corner.
      - 0
      - 877,003
      - 59.36
+   * - `r22 <r22_release_1_3_first_candidate.rst>`_
+     - 0065c39
+     - first release 1.3 candidate, the change on release 1.2's layout:
+       sign-off PASS with ``--record``, then the four-state reset check
+       failed on the new ``ID`` revision
+     - 0.504
+     - 0
+     - 0.132
+     - 0
+     - 0
+     - 850,411
+     - 54.32 (62.57 with glitches)
+   * - `r23 <r23_release_1_3.rst>`_
+     - b50061b
+     - release 1.3: sign-off PASS with ``--record`` from a fresh clone, views
+       built, own checks pass
+     - 0.504
+     - 0
+     - 0.132
+     - 0
+     - 0
+     - 850,411
+     - 54.32 (62.57 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
