@@ -102,8 +102,8 @@ def main():
     entries += [(f"Removed ({len(removed)})", None), ("Release 1.2 cells", START_COLOUR)]
     legend_top = min(window.bottom, die[1]) / scale - swatch
     for index, (label, code) in enumerate(entries):
-        x = window.left / scale + (index % 3) * window.width() / scale / 3 + swatch
-        y = legend_top - 1.6 * swatch * (index // 3 + 1)
+        x = window.left / scale + (index % 2) * window.width() / scale / 2 + swatch
+        y = legend_top - 1.6 * swatch * (index // 2 + 1)
         shape = db.Box(round(x * scale), round(y * scale), round((x + swatch) * scale), round((y + swatch) * scale))
         if code is None:
             removed_shapes.insert(shape)
@@ -112,7 +112,7 @@ def main():
         else:
             kind_shapes[[item[1] for item in KINDS].index(code)].insert(shape)
         picture.text(text_shapes, label, x + 1.5 * swatch, y, swatch)
-    rows = (len(entries) + 2) // 3
+    rows = (len(entries) + 1) // 2
     view = db.DBox(window.left / scale - swatch, legend_top - 1.6 * swatch * rows - swatch,
                    window.right / scale + swatch, window.top / scale + swatch)
     height = picture.save(args.png, view, args.width)
