@@ -13,3 +13,17 @@ messina_pac,setup_slack_ns,1.05142
 messina_pac,synth_cells,36887
 messina_pac,timed_endpoints,30841
 messina_pac,wire_length_um,3.37654e+06
+messina_pac_eco,bench_sample_rate_msps,499.25
+messina_pac_eco,cell_area_um2,850411
+messina_pac_eco,core_area_um2,2.30929e+06
+messina_pac_eco,die_area_um2,2.32617e+06
+messina_pac_eco,excepted_endpoints,1918
+messina_pac_eco,exceptions,14
+messina_pac_eco,hold_slack_ns,0.131673
+messina_pac_eco,max_delays_ns,7.142
+messina_pac_eco,period_ns,7.142
+messina_pac_eco,power_mw,54.3174
+messina_pac_eco,setup_slack_ns,0.503905
+messina_pac_eco,synth_cells,37218
+messina_pac_eco,timed_endpoints,31433
+messina_pac_eco,wire_length_um,3.45258e+06
