@@ -258,6 +258,17 @@ the workload run at the typical corner.
      - 0
      - 850,411
      - 54.32 (62.57 with glitches)
+   * - `r24 <r24_release_1_3_handoff.rst>`_
+     - e34f125
+     - release 1.3: sign-off PASS with ``--release`` from a fresh clone, same
+       DEF as r23, ``frozen`` and record checks passed, own checks pass
+     - 0.504
+     - 0
+     - 0.132
+     - 0
+     - 0
+     - 850,411
+     - 54.32 (62.57 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
