@@ -397,7 +397,8 @@ page and refuses configuration writes while ``RUNNING`` is high, so the code is
 stable from a START to the end of the drain. It holds the code (127 two-bit
 coefficients) for ``u_code`` and the negation constant for the lanes. For a
 register read it decodes ``cmd_addr`` into a one-hot select of 20 bits (twelve
-registers and eight code words) in the command's first cycle and registers it,
+registers and eight code words, with ``EVENT_TIME``'s select in a flop of its
+own since release 1.3) in the command's first cycle and registers it,
 and the bridge takes the multiplexer's output as the reply in the second cycle,
 so no address decode stands in the multiplexer's path. For a CIR read it decodes
 the lag, waits for a free cycle of the bank's port B, reads both macros at the
@@ -802,6 +803,10 @@ cut comes from the flops and clock trees that no longer switch.
      - 59.36
      - 54.19
      - -5.17
+
+Release 1.3's change draws 54.32 mW, 0.13 mW more than release 1.2, and
+62.57 mW with glitches (run r23). Its 96 new gated flops are clocked only on a
+window's end, an event or a read of ``EVENT``.
 
 Clocks and modes
 ----------------
