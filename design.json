@@ -43,7 +43,8 @@
       "+test=search",
       "+test=resets",
       "+test=resets +seed=2",
-      "+test=chain_b_overrun"
+      "+test=chain_b_overrun",
+      "+test=event_time"
     ]
   },
   "spec": "doc/spec.rst",

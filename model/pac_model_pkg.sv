@@ -5,6 +5,7 @@ package pac_model_pkg;
   localparam int LAG_COUNT = 508;
   localparam int LANE_COUNT = 4;
   localparam int SUM_LIMIT = 32767;
+  localparam bit [7:0] REVISION = 8'h02;
 
   // Register map
   localparam bit [11:0] ADDR_ID = 12'h000;
@@ -19,6 +20,7 @@ package pac_model_pkg;
   localparam bit [11:0] ADDR_THRESHOLD = 12'h009;
   localparam bit [11:0] ADDR_ACCEPTED = 12'h00A;
   localparam bit [11:0] ADDR_MISSED = 12'h00B;
+  localparam bit [11:0] ADDR_EVENT_TIME = 12'h00C;
   localparam bit [11:0] ADDR_CODE = 12'h010;
   localparam bit [11:0] ADDR_CIR = 12'h200;
 
@@ -135,10 +137,18 @@ package pac_model_pkg;
     int last_noise;
     bit last_had_event;
 
-    // Events in order, each with the tag of the beat that completed its window
+    // Events in order, each with the tag of the beat that completed its window and its time
     bit [31:0] events [$];
     int event_tags [$];
+    bit [31:0] event_times [$];
     int beat_tag;
+
+    // Event time: the event that EVENT holds and the one kept by the latest read of EVENT,
+    // as indices into events, -1 for none
+    int current_event;
+    int kept_event;
+    bit time_kept;
+    int first_since_reset;
 
     function new(int width);
       sample_width = width;
@@ -188,7 +198,12 @@ package pac_model_pkg;
       twin.last_had_event = last_had_event;
       twin.events = events;
       twin.event_tags = event_tags;
+      twin.event_times = event_times;
       twin.beat_tag = beat_tag;
+      twin.current_event = current_event;
+      twin.kept_event = kept_event;
+      twin.time_kept = time_kept;
+      twin.first_since_reset = first_since_reset;
       return twin;
     endfunction
 
@@ -217,6 +232,10 @@ package pac_model_pkg;
       fill_count = 0;
       window_beat = 0;
       cir_valid = 0;
+      current_event = -1;
+      kept_event = -1;
+      time_kept = 0;
+      first_since_reset = events.size();
     endfunction
 
     function void input_loss();
@@ -322,10 +341,53 @@ package pac_model_pkg;
       return {16'(cir_q[lag]), 16'(cir_i[lag])};
     endfunction
 
+    // Event time
+
+    function bit [31:0] time_of(int index);
+      if (index < 0)
+        return '0;
+      return event_times[index];
+    endfunction
+
+    function bit [31:0] event_time();
+      if (time_kept)
+        return time_of(kept_event);
+      return time_of(current_event);
+    endfunction
+
+    // A read of EVENT keeps the time of the word that it returned. The read can meet an
+    // event being raised and return the word before it, so the latest event with that word
+    // since the previous read or the core reset is taken. A word of 0 with no such event
+    // is the block's state before its first event.
+    function void read_event(bit [31:0] word);
+      int oldest;
+      bit found;
+      oldest = kept_event > first_since_reset ? kept_event : first_since_reset;
+      found = 0;
+      for (int k = current_event; k >= oldest && !found; k--)
+        if (events[k] == word) begin
+          kept_event = k;
+          found = 1;
+        end
+      if (!found)
+        kept_event = word == '0 ? -1 : current_event;
+      time_kept = 1;
+    endfunction
+
+    // ACCEPTED as read from the block, where the model counted beats that the block dropped.
+    // The dropped beats all came before the events from first_event on, so their times move too.
+    function void recount(bit [31:0] actual, int first_event);
+      bit [31:0] excess;
+      excess = accepted - actual;
+      for (int k = first_event; k < event_times.size(); k++)
+        event_times[k] -= excess;
+      accepted = actual;
+    endfunction
+
     // Expected read data of every address
     function bit [31:0] host_read(bit [11:0] address);
       case (address)
-        ADDR_ID: return {16'h50AC, 8'h01, 4'h0, 4'(sample_width)};
+        ADDR_ID: return {16'h50AC, REVISION, 4'h0, 4'(sample_width)};
         ADDR_CTRL: return {29'b0, single, 2'b00};
         ADDR_STATUS: return status_word();
         ADDR_WIN_LEN: return 32'(win_len);
@@ -337,6 +399,7 @@ package pac_model_pkg;
         ADDR_THRESHOLD: return 32'(threshold());
         ADDR_ACCEPTED: return accepted;
         ADDR_MISSED: return 32'(missed & 'hFFFF);
+        ADDR_EVENT_TIME: return event_time();
         default: begin
           if (address >= ADDR_CODE && address < ADDR_CODE + 8)
             return code_word[address - ADDR_CODE];
@@ -448,6 +511,8 @@ package pac_model_pkg;
         event_word = event_word_of(first_path, peak, peak_magnitude);
         events.push_back(event_word);
         event_tags.push_back(beat_tag);
+        event_times.push_back(accepted);
+        current_event = events.size() - 1;
       end
       else
         missed++;

@@ -21,6 +21,7 @@ module acq_seq #(
   output logic                  lane_valid,
   output logic [8*SAMPLE_W-1:0] lane_beat,
   output logic [10:0]           lane_tag,
+  output logic                  window_end,
   output logic                  running,
   output logic                  input_lost
 );
@@ -73,6 +74,9 @@ module acq_seq #(
       lane_beat <= beat_in;
     end
   end
+
+  // The tag register loads in every cycle, so a window's last beat shows in exactly one
+  assign window_end = lane_valid && lane_tag[7] && lane_tag[6:0] == 7'd126;
 
   // Fill, lag and symbol counters
   always_ff @(posedge clk or negedge rst_n) begin

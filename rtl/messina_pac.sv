@@ -56,6 +56,8 @@ module messina_pac #(
   logic                       lane_valid;
   logic [BEAT_W-1:0]          lane_beat;
   logic [10:0]                lane_tag;
+  logic                       window_end;
+  logic                       event_raise;
   logic                       running;
   logic                       input_lost;
   logic                       cmd_valid;
@@ -181,6 +183,7 @@ module messina_pac #(
     .lane_valid     (lane_valid),
     .lane_beat      (lane_beat),
     .lane_tag       (lane_tag),
+    .window_end     (window_end),
     .running        (running),
     .input_lost     (input_lost)
   );
@@ -405,6 +408,7 @@ module messina_pac #(
     .noise_valid     (noise_valid),
     .evt_valid       (evt_valid),
     .event_word      (evt_data),
+    .event_raise     (event_raise),
     .window_done     (window_done),
     .window_missed   (window_missed),
     .search_busy     (search_busy)
@@ -458,6 +462,8 @@ module messina_pac #(
     .fp_span        (fp_span),
     .noise_clear    (noise_clear),
     .event_word     (evt_data),
+    .window_end     (window_end),
+    .event_raise    (event_raise),
     .noise          (noise),
     .threshold      (threshold),
     .noise_valid    (noise_valid),

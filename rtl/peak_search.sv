@@ -27,6 +27,7 @@ module peak_search #(
   output logic        noise_valid,
   output logic        evt_valid,
   output logic [31:0] event_word,
+  output logic        event_raise,
   output logic        window_done,
   output logic        window_missed,
   output logic        search_busy
@@ -322,6 +323,9 @@ module peak_search #(
       end
     end
   end
+
+  // The condition that loads the event word, for the event's time stamp
+  assign event_raise = searching && scan_done && !(storing && !any_pass);
 
   assign search_busy = magnitude_valid || in_valid || pair_valid || group_valid || collecting || finishing || storing
                        || searching || window_done;

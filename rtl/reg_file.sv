@@ -30,6 +30,8 @@ module reg_file #(
   output logic [8:0]   fp_span,
   output logic         noise_clear,
   input  logic [31:0]  event_word,
+  input  logic         window_end,
+  input  logic         event_raise,
   input  logic [15:0]  noise,
   input  logic [15:0]  threshold,
   input  logic         noise_valid,
@@ -53,10 +55,11 @@ module reg_file #(
   localparam logic [11:0] ADDR_THRESHOLD = 12'h009;
   localparam logic [11:0] ADDR_ACCEPTED = 12'h00A;
   localparam logic [11:0] ADDR_MISSED = 12'h00B;
+  localparam logic [11:0] ADDR_EVENT_TIME = 12'h00C;
   localparam logic [8:0]  CODE_BASE = 9'h002;
   localparam logic [8:0]  CIR_LAST = 9'd507;
 
-  localparam logic [31:0] ID_WORD = {16'h50AC, 8'h01, 4'h0, 4'(SAMPLE_W)};
+  localparam logic [31:0] ID_WORD = {16'h50AC, 8'h02, 4'h0, 4'(SAMPLE_W)};
 
   // Address decode
   logic is_ctrl;
@@ -218,6 +221,7 @@ module reg_file #(
   logic [255:0] code_words;
   logic [19:0]  read_decode;
   logic [19:0]  read_select;
+  logic         time_select;
   logic         select_clk;
 
   assign code_words = {2'b00, code};
@@ -240,7 +244,8 @@ module reg_file #(
   // Read select
   // The reply word is taken in the command's second cycle, and cmd_addr holds still from
   // the first, so the select is decoded and registered in the first cycle. Registers 0x000
-  // to 0x00B take one select each, the eight code words the rest.
+  // to 0x00B take one select each, the eight code words the rest. EVENT_TIME has a select
+  // flop of its own, so that the others keep their names through the engineering change.
   for (genvar a = 0; a < CODE_SELECT; a++) begin : g_register_select
     assign read_decode[a] = cmd_addr == 12'(a);
   end
@@ -258,6 +263,75 @@ module reg_file #(
 
   always_ff @(posedge select_clk) begin
     read_select <= read_decode;
+    time_select <= cmd_addr == ADDR_EVENT_TIME;
+  end
+
+  // Event time
+  // ACCEPTED already holds the window's last beat in the cycle of window_end, and
+  // event_time loads at the edge that loads the event word. A read of EVENT keeps the
+  // time of the word that the bridge takes in the same cycle.
+  logic        event_read;
+  logic        window_time_clk;
+  logic        event_time_clk;
+  logic        kept_time_clk;
+  logic [31:0] window_time;
+  logic [31:0] event_time;
+  logic [31:0] kept_time;
+  logic        time_kept;
+
+  assign event_read = done_q && !cmd_we && read_select[ADDR_EVENT];
+
+  clock_gate u_window_time_gate (
+    .clk     (clk),
+    .enable  (window_end),
+    .scan_en (scan_en),
+    .gclk    (window_time_clk)
+  );
+
+  clock_gate u_event_time_gate (
+    .clk     (clk),
+    .enable  (event_raise),
+    .scan_en (scan_en),
+    .gclk    (event_time_clk)
+  );
+
+  clock_gate u_kept_time_gate (
+    .clk     (clk),
+    .enable  (event_read),
+    .scan_en (scan_en),
+    .gclk    (kept_time_clk)
+  );
+
+  always_ff @(posedge window_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_time <= '0;
+    end else begin
+      window_time <= accepted_count;
+    end
+  end
+
+  always_ff @(posedge event_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_time <= '0;
+    end else begin
+      event_time <= window_time;
+    end
+  end
+
+  always_ff @(posedge kept_time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_time <= '0;
+    end else begin
+      kept_time <= event_time;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_kept <= 1'b0;
+    end else if (event_read) begin
+      time_kept <= 1'b1;
+    end
   end
 
   // Read multiplexer
@@ -275,6 +349,7 @@ module reg_file #(
     read_word |= {32{read_select[ADDR_THRESHOLD]}} & {16'd0, threshold};
     read_word |= {32{read_select[ADDR_ACCEPTED]}} & accepted_count;
     read_word |= {32{read_select[ADDR_MISSED]}} & {16'd0, missed_count};
+    read_word |= {32{time_select}} & (time_kept ? kept_time : event_time);
     for (int w = 0; w < 8; w++) begin
       read_word |= {32{read_select[CODE_SELECT+w]}} & code_words[32*w +: 32];
     end

@@ -9,6 +9,7 @@ module tb_messina_pac;
   localparam real REG_RESET_NS = 62.5;
   localparam int EVENT_DEADLINE_CYCLES = 200;
   localparam int ACCEPT_LATENCY_CYCLES = 16;
+  localparam longint SAMPLE_MASK = (64'd1 << 34) - 1;
 
   // Ports
   logic clk_core = 1'b0;
@@ -437,6 +438,8 @@ module tb_messina_pac;
       bit done;
       reg_access(1'b0, address, '0, data, done, immediate);
       check_reply(1'b0, address, data, done);
+      if (address == ADDR_EVENT && done && model != null)
+        model.read_event(data);
     endtask
 
     // Write the block and the model alike
@@ -570,6 +573,11 @@ module tb_messina_pac;
       return level;
     endfunction
 
+    // Code chip of a path at lag in the beat numbered index of the channel
+    function int chip_of(int index, int lag);
+      return ((index - lag / 4 - 1) % CODE_LENGTH + CODE_LENGTH) % CODE_LENGTH;
+    endfunction
+
     // Beat number index after START (0 is the first fill beat) carrying the paths at their lags
     function beat_t channel_beat(int index);
       int level_i [LANE_COUNT];
@@ -583,7 +591,7 @@ module tb_messina_pac;
         int lane;
         int chip;
         lane = paths[n].lag % 4;
-        chip = ((index - paths[n].lag / 4 - 1) % CODE_LENGTH + CODE_LENGTH) % CODE_LENGTH;
+        chip = chip_of(index, paths[n].lag);
         level_i[lane] += paths[n].gain_i * model.code[chip];
         level_q[lane] += paths[n].gain_q * model.code[chip];
       end
@@ -725,6 +733,8 @@ module tb_messina_pac;
 
     // Acquisition tasks
 
+    bit time_checks = 1'b1;
+
     task wait_stopped(string label);
       logic [31:0] status;
       for (int attempt = 0; attempt < 200; attempt++) begin
@@ -770,6 +780,8 @@ module tb_messina_pac;
       if (evt_data !== model.event_word)
         fail($sformatf("%s: evt_data is 0x%08h, EVENT should read the same word 0x%08h", label, evt_data,
                        model.event_word));
+      if (time_checks)
+        expect_model(ADDR_EVENT_TIME, label);
       expect_model(ADDR_NOISE, label);
       expect_model(ADDR_THRESHOLD, label);
       expect_model(ADDR_MISSED, label);
@@ -874,6 +886,10 @@ module tb_messina_pac;
       logic [31:0] accepted_after;
       logic [31:0] value;
       real figure;
+
+      // The register traffic stays that of release 1.2, without EVENT_TIME reads, so that
+      // the power figures of both releases compare.
+      time_checks = 1'b0;
 
       errors_before = error_count;
       random_code(30);
@@ -1033,13 +1049,13 @@ module tb_messina_pac;
       int errors_before;
       logic [11:0] unlisted [7];
       errors_before = error_count;
-      for (int address = 0; address <= 'h00B; address++)
+      for (int address = 0; address <= ADDR_EVENT_TIME; address++)
         expect_model(12'(address), "reset value");
       for (int w = 0; w < 8; w++)
         expect_model(ADDR_CODE + 12'(w), "code reset value");
       expect_model(ADDR_CTRL, "CTRL reset value");
 
-      unlisted = '{12'h00C, 12'h00F, 12'h018, 12'h1FF, 12'h3FC, 12'h400, 12'hFFF};
+      unlisted = '{12'h00D, 12'h00F, 12'h018, 12'h1FF, 12'h3FC, 12'h400, 12'hFFF};
       foreach (unlisted[n]) begin
         reg_write(unlisted[n], 32'hFFFF_FFFF);
         expect_read(unlisted[n], 0, "unlisted address");
@@ -1050,7 +1066,8 @@ module tb_messina_pac;
       reg_write(ADDR_THRESHOLD, 32'h1234);
       reg_write(ADDR_ACCEPTED, 32'h1234);
       reg_write(ADDR_MISSED, 32'h1234);
-      for (int address = 0; address <= 'h00B; address++)
+      reg_write(ADDR_EVENT_TIME, 32'h8765_4321);
+      for (int address = 0; address <= ADDR_EVENT_TIME; address++)
         expect_model(12'(address), "read-only write ignored");
 
       random_code(40);
@@ -1500,12 +1517,13 @@ module tb_messina_pac;
     // The block's state after a core reset, checked register by register
     task check_core_reset_state(string label, bit adc_too);
       logic [31:0] status;
+      expect_read(ADDR_EVENT_TIME, 0, $sformatf("%s EVENT_TIME before EVENT is read", label));
       reg_read(ADDR_STATUS, status);
       if (adc_too)
         model.input_lost = status[STATUS_INPUT_LOST];
       if (status !== model.status_word())
         fail($sformatf("%s: STATUS is 0x%08h, expected 0x%08h", label, status, model.status_word()));
-      for (int address = ADDR_CTRL; address <= ADDR_MISSED; address++)
+      for (int address = ADDR_CTRL; address <= ADDR_EVENT_TIME; address++)
         if (address != ADDR_STATUS && address != ADDR_ACCEPTED)
           expect_model(12'(address), label);
       expect_model(ADDR_CODE, label);
@@ -1620,16 +1638,18 @@ module tb_messina_pac;
             stop_acquisition(label);
           else
             wait_stopped(label);
-          check_results(label);
         end
         // Beats still in the input stage or the FIFO when rst_adc_n came are flushed, up to a full FIFO
-        // and two input registers.
+        // and two input registers. The model counted them, so its event times after the loss move back
+        // by as many.
         stop_traffic();
         reg_read(ADDR_ACCEPTED, value);
         if (found >= 0 && (value > model.accepted || value + 32'(hold_cycles + 10) < model.accepted))
           fail($sformatf("%s: ACCEPTED is %0d, expected %0d less up to %0d beats in flight",
                          label, value, model.accepted, hold_cycles + 10));
-        model.accepted = value;
+        model.recount(value, snapshot.events.size());
+        if (found >= 0)
+          check_results(label);
       end
       else if (core) begin
         int offered_after;
@@ -2392,6 +2412,446 @@ module tb_messina_pac;
       report_check("FIFO overrun with the core clock held", errors_before);
     endtask
 
+    // Event time
+    // Beats are numbered as ACCEPTED counts them. fill_start is the number of the first fill
+    // beat of the acquisition under test, and channel_origin the number of channel beat 0.
+
+    longint fill_start = 0;
+    longint channel_origin = 0;
+
+    task wait_new_events(int count, string label);
+      for (int cycle = 0; dut_events.size() < dut_event_mark + count; cycle++) begin
+        if (cycle > 50000) begin
+          fail($sformatf("%s: %0d of %0d events seen", label, dut_events.size() - dut_event_mark, count));
+          return;
+        end
+        @(posedge clk_core);
+      end
+    endtask
+
+    task wait_next_event(string label);
+      int seen;
+      seen = dut_events.size();
+      for (int cycle = 0; dut_events.size() == seen; cycle++) begin
+        if (cycle > 50000) begin
+          fail($sformatf("%s: no event", label));
+          return;
+        end
+        @(posedge clk_core);
+      end
+    endtask
+
+    // STOP well inside a window, away from a race with its last beat
+    task stop_mid_window(string label);
+      while (model.fill_count < CODE_LENGTH || model.window_beat < 40 || model.window_beat > 120)
+        @(posedge clk_adc);
+      stop_acquisition(label);
+    endtask
+
+    // Sample number of the newest sample of the path's code period that ends in the first
+    // symbol of the given window, taken from the placement of the channel
+    function longint placed_sample(int lag, int window);
+      longint first;
+      first = fill_start + CODE_LENGTH + longint'(CODE_LENGTH) * model.win_len * window;
+      for (longint beat = first; beat < first + CODE_LENGTH; beat++)
+        if (chip_of(int'(beat - channel_origin), lag) == CODE_LENGTH - 1)
+          return (4 * beat + lag % 4) & SAMPLE_MASK;
+      return -1;
+    endfunction
+
+    function longint first_path_sample(logic [31:0] time_word, logic [31:0] event_word, int length);
+      return (4 * (longint'(time_word) - longint'(CODE_LENGTH) * length) + longint'(event_word[31:23])) & SAMPLE_MASK;
+    endfunction
+
+    // EVENT_TIME against the model, and the first-path sample that it gives with the event
+    // word against the sample on which the path was placed
+    task check_first_path(string label, logic [31:0] word, int lag, int window, output logic [31:0] time_word);
+      longint seen;
+      longint expected;
+      reg_read(ADDR_EVENT_TIME, time_word);
+      compare_read(ADDR_EVENT_TIME, time_word, model.event_time(), label, '1);
+      seen = first_path_sample(time_word, word, model.win_len);
+      expected = placed_sample(lag, window);
+      if (verbose)
+        $display("%0.1f ns: %s: EVENT_TIME %0d, event %s, first-path sample %0d", $realtime, label, time_word,
+                 event_text(word), seen);
+      if (seen != expected)
+        fail($sformatf("%s: EVENT_TIME %0d and first path %0d give sample %0d, the path at lag %0d was placed to end on %0d",
+                       label, time_word, word[31:23], seen, lag, expected));
+    endtask
+
+    function void check_spacing(string label, logic [31:0] earlier, logic [31:0] later, int windows);
+      logic [31:0] expected;
+      expected = 32'(windows * CODE_LENGTH * model.win_len);
+      if (later - earlier != expected)
+        fail($sformatf("%s: event times %0d and %0d are %0d beats apart, expected %0d", label, earlier, later,
+                       later - earlier, expected));
+    endfunction
+
+    // A first path with a stronger peak behind it in another lane
+    function void set_two_paths(int first_lag, int peak_lag);
+      paths.delete();
+      add_path(first_lag, gain(5), -gain(5));
+      add_path(peak_lag, gain(7), gain(7));
+    endfunction
+
+    // The threshold lies at half the first path's magnitude. It is above what a window
+    // keeps of the previous window's paths in its first symbol, so that a window of
+    // zeros after them misses.
+    task set_event_setup(int length);
+      msequence_code();
+      load_code();
+      write_both(ADDR_WIN_LEN, length);
+      write_both(ADDR_THR_MIN, CODE_LENGTH * length * gain(5));
+      write_both(ADDR_THR_SCALE, 0);
+      write_both(ADDR_FP_SPAN, 32);
+      noise_level = 0;
+    endtask
+
+    task start_placed(bit single);
+      start_quiet(single);
+      fill_start = longint'(model.accepted);
+      channel_origin = fill_start;
+    endtask
+
+    // Continuous windows before any read of EVENT: an event, two misses, two events and a STOP
+    task test_times_continuous();
+      int errors_before;
+      int window_beats;
+      int first_sample;
+      int missed_before;
+      logic [31:0] times [5];
+      logic [31:0] value;
+
+      errors_before = error_count;
+      mark_events();
+      set_event_setup(2);
+      window_beats = 2 * CODE_LENGTH;
+      missed_before = model.missed;
+      start_placed(1'b0);
+      first_sample = sample_time.size();
+      set_two_paths(301, 310);
+      offer_channel(0, CODE_LENGTH + window_beats);
+      paths.delete();
+      offer_channel(CODE_LENGTH + window_beats, 2 * window_beats);
+      set_two_paths(499, 2);
+      offer_channel(CODE_LENGTH + 3 * window_beats, 2 * window_beats + 100);
+
+      wait_new_events(1, "first window");
+      check_first_path("first window, lanes 1 and 2", evt_data, 301, 0, times[0]);
+
+      // Window 1 has missed and window 3 has not ended yet
+      wait_samples(first_sample + CODE_LENGTH + 2 * window_beats + 2);
+      settle_events();
+      expect_model(ADDR_MISSED, "missed window");
+      if (model.missed != missed_before + 1 || model.events.size() != model_event_mark + 1)
+        fail("the model does not miss the window of zeros");
+      expect_read(ADDR_EVENT_TIME, times[0], "EVENT_TIME after a missed window");
+
+      wait_new_events(2, "window after two misses");
+      check_first_path("window after two misses", evt_data, 499, 3, times[3]);
+      check_spacing("events around two misses", times[0], times[3], 3);
+      wait_new_events(3, "next window");
+      check_first_path("next window, first path wrapped behind lag 0", evt_data, 499, 4, times[4]);
+      check_spacing("consecutive events", times[3], times[4], 1);
+
+      // STOP in the middle of window 5
+      wait (beat_queue.size() == 0);
+      stop_acquisition("STOP in mid-window");
+      wait_traffic_done();
+      settle_events();
+      compare_events("continuous windows with misses");
+      expect_read(ADDR_EVENT_TIME, times[4], "EVENT_TIME after a STOP in mid-window");
+      reg_read(ADDR_STATUS, value);
+      if (int'(value[31:16]) != 5)
+        fail($sformatf("STATUS.WINDOWS is %0d after five windows and a STOP", value[31:16]));
+      report_check("event times of continuous windows, misses and a STOP", errors_before);
+    endtask
+
+    // An input loss in mid-window, then a refill from the first beat after it
+    task test_times_input_loss();
+      int errors_before;
+      logic [31:0] before_loss;
+      logic [31:0] after_refill;
+
+      errors_before = error_count;
+      mark_events();
+      start_placed(1'b0);
+      set_two_paths(164, 171);
+      offer_channel(0, CODE_LENGTH + 2 * CODE_LENGTH + 120);
+      wait_new_events(1, "window before the loss");
+      check_first_path("window before the loss, lanes 0 and 3", evt_data, 164, 0, before_loss);
+      wait_traffic_done();
+
+      feed_model = 1'b0;
+      pulse_resets(1'b0, 1'b1, 1'b0);
+      model.input_loss();
+      settle_events();
+      compare_events("input loss in mid-window");
+      expect_read(ADDR_EVENT_TIME, before_loss, "EVENT_TIME after an input loss in mid-window");
+
+      repeat (8)
+        @(posedge clk_adc);
+      feed_model = 1'b1;
+      fill_start = longint'(model.accepted);
+      channel_origin = fill_start;
+      set_two_paths(246, 251);
+      offer_channel(0, CODE_LENGTH + 2 * CODE_LENGTH + 100);
+      wait_new_events(1, "window after the refill");
+      check_first_path("window after the refill, lanes 2 and 3", evt_data, 246, 0, after_refill);
+      wait (beat_queue.size() == 0);
+      stop_acquisition("after the refill");
+      wait_traffic_done();
+      settle_events();
+      compare_events("after the refill");
+      clear_flags();
+      report_check("event times across an input loss in mid-window", errors_before);
+    endtask
+
+    // Single windows of 5 and 32 symbols. EVENT_TIME is read while the event is raised and
+    // gives the old time up to some read and the new one from then on.
+    task test_times_single(int length, int first_lag, int peak_lag);
+      int errors_before;
+      bit switched;
+      logic [31:0] old_time;
+      logic [31:0] new_time;
+      logic [31:0] value;
+
+      errors_before = error_count;
+      mark_events();
+      set_event_setup(length);
+      start_placed(1'b1);
+      set_two_paths(first_lag, peak_lag);
+      offer_channel(0, CODE_LENGTH * (length + 1));
+      old_time = model.event_time();
+      wait (beat_queue.size() == 0);
+      repeat (2)
+        @(posedge clk_adc);
+      new_time = model.event_time();
+      switched = 1'b0;
+      for (int read = 0; read < 40 && !switched; read++) begin
+        reg_read(ADDR_EVENT_TIME, value);
+        if (value === new_time)
+          switched = 1'b1;
+        else if (value !== old_time)
+          fail($sformatf("EVENT_TIME reads %0d as the event is raised, expected %0d or %0d", value, old_time, new_time));
+      end
+      wait_stopped("single window");
+      compare_events($sformatf("single window of %0d symbols", length));
+      check_first_path($sformatf("single window of %0d symbols", length), evt_data, first_lag, 0, value);
+      expect_read(ADDR_EVENT_TIME, new_time, "repeated EVENT_TIME read");
+      report_check($sformatf("event time of a single window of %0d symbols, first path in lane %0d", length,
+                             first_lag % 4), errors_before);
+    endtask
+
+    // EVENT and then EVENT_TIME, checked against the event of the word returned
+    task read_event_pair(string label, output logic [31:0] word, output logic [31:0] time_word);
+      reg_read(ADDR_EVENT, word);
+      if (model.kept_event < 0 || model.events[model.kept_event] !== word)
+        fail($sformatf("%s: EVENT reads %s, which no window gave", label, event_text(word)));
+      reg_read(ADDR_EVENT_TIME, time_word);
+      compare_read(ADDR_EVENT_TIME, time_word, model.event_time(), label, '1);
+    endtask
+
+    // A path that moves in every window, so that consecutive events differ
+    function void offer_moving_path(int count);
+      offer_channel(0, CODE_LENGTH);
+      for (int window = 0; window < count; window++) begin
+        paths.delete();
+        add_path((window * 83 + 17) % LAG_COUNT, gain(7), gain(-5));
+        offer_channel(CODE_LENGTH + 2 * CODE_LENGTH * window, 2 * CODE_LENGTH);
+      end
+    endfunction
+
+    task test_times_kept();
+      int errors_before;
+      logic [31:0] word;
+      logic [31:0] kept;
+      logic [31:0] value;
+      logic [31:0] reply;
+      bit done;
+
+      // Reads that meet new events
+      errors_before = error_count;
+      mark_events();
+      set_event_setup(2);
+      start_placed(1'b0);
+      offer_moving_path(24);
+      wait_new_events(1, "first moving window");
+      read_event_pair("first EVENT and EVENT_TIME", word, kept);
+      wait_new_events(2, "event after the EVENT read");
+      if (model.events[model.current_event] == word)
+        fail("consecutive windows gave the same event word");
+      expect_read(ADDR_EVENT_TIME, kept, "EVENT_TIME after a new event");
+      expect_read(ADDR_EVENT_TIME, kept, "EVENT_TIME read twice");
+      reg_read(ADDR_ACCEPTED, value);
+      reg_read(ADDR_CIR + 12'(word[22:14]), value);
+      write_both(ADDR_THR_MIN, 77);
+      clear_flags();
+      reg_write(ADDR_EVENT_TIME, 32'h0000_0001);
+      expect_read(ADDR_EVENT_TIME, kept, "EVENT_TIME after other reads and writes");
+      read_event_pair("EVENT read after the new event", word, value);
+      if (value == kept)
+        fail("the second EVENT read kept the old time");
+      report_check("EVENT_TIME gives the time of the word that EVENT returned", errors_before);
+
+      // rst_reg_n between the reads, and during an EVENT_TIME read
+      errors_before = error_count;
+      read_event_pair("EVENT before rst_reg_n", word, kept);
+      wait_next_event("event before rst_reg_n");
+      pulse_resets(1'b0, 1'b0, 1'b1);
+      reg_read(ADDR_EVENT_TIME, value, 1'b1);
+      compare_read(ADDR_EVENT_TIME, value, kept, "EVENT_TIME after rst_reg_n", '1);
+      for (int step = 0; step < 12; step++) begin
+        fork
+          reg_access(1'b0, ADDR_EVENT_TIME, '0, reply, done);
+          begin
+            wait (reg_req === 1'b1);
+            #(real'(step) * reg_period_ns * 0.75 + real'(random_range(0, 99)) * 0.05);
+            pulse_resets(1'b0, 1'b0, 1'b1);
+          end
+        join
+        if (done)
+          compare_read(ADDR_EVENT_TIME, reply, kept, "EVENT_TIME read acknowledged before rst_reg_n", '1);
+        reg_read(ADDR_EVENT_TIME, value, 1'b1);
+        compare_read(ADDR_EVENT_TIME, value, kept, $sformatf("EVENT_TIME after rst_reg_n in a read, step %0d", step), '1);
+      end
+      report_check("rst_reg_n between EVENT and EVENT_TIME", errors_before);
+
+      // Pairs at random moments, some of them as an event is raised
+      errors_before = error_count;
+      for (int pair = 0; pair < 24; pair++) begin
+        #(real'(random_range(0, 1200)));
+        read_event_pair($sformatf("pair %0d", pair), word, value);
+      end
+      stop_mid_window("moving path");
+      stop_traffic();
+      settle_events();
+      compare_events("moving path");
+      read_event_pair("pair after the STOP", word, value);
+      report_check("EVENT and EVENT_TIME pairs as events are raised", errors_before);
+    endtask
+
+    // Core reset in mid-window with a kept time, then EVENT_TIME from 0
+    task test_times_core_reset();
+      int errors_before;
+      logic [31:0] word;
+      logic [31:0] kept;
+      logic [31:0] value;
+
+      errors_before = error_count;
+      mark_events();
+      set_event_setup(2);
+      start_placed(1'b0);
+      offer_moving_path(3);
+      wait_new_events(1, "window before the core reset");
+      read_event_pair("EVENT before the core reset", word, kept);
+      wait_new_events(2, "second window before the core reset");
+      expect_read(ADDR_EVENT_TIME, kept, "kept time before the core reset");
+      wait_samples(sample_time.size() + CODE_LENGTH);
+      stop_traffic();
+      model.core_reset();
+      pulse_resets(1'b1, 1'b0, 1'b0);
+      settle_events();
+      compare_events("core reset in mid-window");
+      expect_read(ADDR_EVENT_TIME, 0, "EVENT_TIME after a core reset");
+
+      set_event_setup(2);
+      start_placed(1'b1);
+      if (fill_start != 0)
+        fail($sformatf("ACCEPTED is %0d after a core reset with chain A quiet", fill_start));
+      set_two_paths(389, 396);
+      offer_channel(0, 3 * CODE_LENGTH);
+      wait_samples(sample_time.size() + 2 * CODE_LENGTH);
+      expect_read(ADDR_EVENT_TIME, 0, "EVENT_TIME before the first event after a core reset");
+      wait_new_events(1, "first window after a core reset");
+      check_first_path("first window after a core reset, before an EVENT read", evt_data, 389, 0, value);
+      if (value != 3 * CODE_LENGTH)
+        fail($sformatf("the first window after a core reset ends at EVENT_TIME %0d", value));
+      wait_stopped("first window after a core reset");
+      check_results("first window after a core reset");
+      report_check("core reset clears the event time and the kept time", errors_before);
+    endtask
+
+    // START as chain A beats arrive: the first fill beat lies between the ACCEPTED reads
+    // around the START, and the event places it exactly
+    task test_start_in_traffic();
+      int errors_before;
+      int first_sample;
+      int fill_beat;
+      logic [31:0] accepted_before;
+      logic [31:0] accepted_after;
+      logic [31:0] word;
+      logic [31:0] time_word;
+      longint seen;
+      longint expected;
+      pac_model snapshot;
+      pac_model candidate;
+
+      errors_before = error_count;
+      mark_events();
+      set_event_setup(2);
+      write_both(ADDR_CTRL, 32'd1 << CTRL_SINGLE);
+      stop_traffic();
+      reg_read(ADDR_ACCEPTED, accepted_before);
+      if (accepted_before !== model.accepted)
+        fail($sformatf("ACCEPTED is %0d, expected %0d", accepted_before, model.accepted));
+      feed_model = 1'b0;
+      snapshot = model.copy();
+      channel_origin = longint'(accepted_before);
+      first_sample = sample_time.size();
+      paths.delete();
+      add_path(201, gain(7), gain(5));
+      offer_channel(0, 1000);
+
+      wait_samples(first_sample + 40 + random_range(0, 30));
+      reg_read(ADDR_ACCEPTED, accepted_before);
+      reg_write(ADDR_CTRL, (32'd1 << CTRL_SINGLE) | (32'd1 << CTRL_START));
+      reg_read(ADDR_ACCEPTED, accepted_after);
+      wait_stopped("START as beats arrive");
+      stop_traffic();
+      settle_events();
+      reg_read(ADDR_EVENT, word);
+      reg_read(ADDR_EVENT_TIME, time_word);
+
+      fill_beat = int'(time_word) - 3 * CODE_LENGTH;
+      if (fill_beat < int'(accepted_before) || fill_beat > int'(accepted_after))
+        fail($sformatf("EVENT_TIME %0d puts the first fill beat at %0d, outside the ACCEPTED reads %0d and %0d",
+                       time_word, fill_beat, accepted_before, accepted_after));
+      else begin
+        candidate = snapshot;
+        for (int k = first_sample; k < sample_time.size(); k++) begin
+          if (channel_origin + longint'(k - first_sample) == longint'(fill_beat))
+            void'(candidate.host_write(ADDR_CTRL, (32'd1 << CTRL_SINGLE) | (32'd1 << CTRL_START)));
+          candidate.push_beat(sample_i[k], sample_q[k], k);
+        end
+        model = candidate;
+        model.read_event(word);
+        compare_read(ADDR_EVENT_TIME, time_word, model.event_time(), "START as beats arrive", '1);
+        compare_events("START as beats arrive");
+        check_results("START as beats arrive");
+      end
+      fill_start = longint'(fill_beat);
+      seen = first_path_sample(time_word, word, 2);
+      expected = placed_sample(201, 0);
+      if (seen != expected)
+        fail($sformatf("START as beats arrive: EVENT_TIME %0d and first path %0d give sample %0d, the path was placed to end on %0d",
+                       time_word, word[31:23], seen, expected));
+      $display("START as beats arrive: ACCEPTED %0d before and %0d after, first fill beat %0d", accepted_before, accepted_after,
+               fill_beat);
+      report_check("START as chain A beats arrive", errors_before);
+    endtask
+
+    task test_event_time();
+      test_times_continuous();
+      test_times_input_loss();
+      test_times_single(5, 42, 45);
+      test_times_single(32, 255, 262);
+      test_times_kept();
+      test_times_core_reset();
+      test_start_in_traffic();
+    endtask
+
   endclass
 
   pac_tests tests;
@@ -2432,6 +2892,7 @@ module tb_messina_pac;
         tests.test_release_edges();
       end
       "chain_b_overrun": tests.test_chain_b_overrun();
+      "event_time": tests.test_event_time();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
