@@ -33,7 +33,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
-        eco-base eco-source eco-synth eco-change eco-layout eco-exceptions eco-figures wrap-probe
+        frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe
 
 all: finish
 
@@ -60,7 +60,7 @@ synth: $(SYNTH_DIR)/synth.v
 # Layout stages, each from the checkpoint of the one before
 STAGES := floorplan pdn place cts route eco finish
 STAGE_SCRIPTS := $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGES)))
-FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS),$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)) $(LAYOUT_HOOK_FILES)
+FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) $(FLOW_DIR)/change.tcl,$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)) $(LAYOUT_HOOK_FILES)
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS)
 
 # A stage that ends without error must still have written every file it owes
@@ -276,19 +276,16 @@ bench:
 sim:
 	$(SIMULATE)
 
-# Continuous integration runs the bench of release 1.3 and the flow through placement
-# on its RTL. The steps run in this order, and the first failure ends the run.
-ci: eco-source
-	$(ECO_FLOW_MAKE) ci-steps
+# Continuous integration runs the bench, the wrap test and the flow through placement, with
+# the spare cells' report on the placed layout and its probe. The steps run in this order, and
+# the first failure ends the run.
+.NOTPARALLEL: ci
+ci: bench event-time-wrap place place-check spare-report-place spare-probe equivalence early floorplan-check
 
-.NOTPARALLEL: ci-steps
-ci-steps: bench event-time-wrap place place-check equivalence early floorplan-check
-
-# Full sign-off of release 1.3: the base layout, the change on it and the sign-off. The
-# configuration's [frozen] exceptions must be those of the change just built.
-signoff: eco-layout
-	python3 scripts/frozen_exceptions.py --check $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
-	$(ECO_MAKE) -k signoff-layout change-paths event-time-wrap
+# Full sign-off: the layout, the start that [frozen] compares it with, the sign-off and the
+# project's own checks
+signoff: frozen-start
+	$(MAKE) --no-print-directory -k signoff-layout spare-report event-time-wrap
 
 # Sign-off of a layout
 # The sign-off command first, then the project's own checks on the final netlist
@@ -341,7 +338,7 @@ xcheck:
 
 # Wrap of the event time, which no bench run can reach: the RTL with the count of accepted
 # beats forced close to 2**32. The probe runs it on release 1.2's RTL, which has no event time.
-WRAP_FILES ?=
+WRAP_FILES ?= model/pac_model_pkg.sv tests/event_time/event_time_wrap_tb.sv
 WRAP_DIR := build/event_time_wrap
 
 event-time-wrap:
@@ -349,68 +346,113 @@ event-time-wrap:
 	@test -n "$(WRAP_FILES)" || { echo "WRAP FAIL: no wrap test named"; exit 1; }
 	@$(call checked_run,$(WRAP_DIR)/wrap.log,$(WRAP_SIMULATE),WRAP)
 
-event-time-wrap-probe:
-	@mkdir -p $(WRAP_DIR)
-	@if $(MAKE) --no-print-directory event-time-wrap RTL="$(BASE_RTL)" WRAP_DIR=$(WRAP_DIR)/probe > $(WRAP_DIR)/probe.out 2>&1; then \
-	  echo "event-time-wrap-probe: the wrap test passed release 1.2's RTL"; exit 1; fi
-	@grep "^WRAP FAIL" $(WRAP_DIR)/probe.out | head -3
-	@echo "event-time-wrap-probe: the wrap test fails release 1.2's RTL"
+RELEASE_1_2 := d140939476fe82dead339089b0e6f913e5c24abd
+WRAP_PROBE_RTL := $(WRAP_DIR)/release_1_2
 
-# Release 1.3: the event time stamp as a change on release 1.2's routed layout
-# The design's rtl/, tb/ and model/ stay at release 1.2. The change to them is a patch
-# that is applied to a copy, and the layout change runs on release 1.2's final database,
-# rebuilt from its own commit. These rules belong to the top-level make only, since the
-# layout and checks of release 1.3 run as make with its build folder and sources.
+wrap-probe:
+	@mkdir -p $(WRAP_DIR)
+	@git cat-file -e $(RELEASE_1_2)^{commit} 2>/dev/null || \
+	  { echo "wrap-probe: this checkout does not hold release 1.2 ($(RELEASE_1_2))"; exit 1; }
+	@rm -rf $(WRAP_PROBE_RTL) && mkdir -p $(WRAP_PROBE_RTL)
+	@git archive $(RELEASE_1_2) rtl | tar -x -C $(WRAP_PROBE_RTL)
+	@if $(MAKE) --no-print-directory event-time-wrap RTL="$(addprefix $(WRAP_PROBE_RTL)/,$(RTL))" \
+	    WRAP_DIR=$(WRAP_DIR)/probe > $(WRAP_DIR)/probe.out 2>&1; then \
+	  echo "wrap-probe: the wrap test passed release 1.2's RTL"; exit 1; fi
+	@grep "^WRAP FAIL" $(WRAP_DIR)/probe.out | head -3
+	@echo "wrap-probe: the wrap test fails release 1.2's RTL"
+
+# Spare cells
+# The report reads a layout's DEF against the plan in flow/spare_plan.tcl: groups by region,
+# cells by type, tied inputs, unloaded outputs, flop pins, padding, fixed places and the
+# distance from each logic cell to the nearest complete group. The probe runs it on a copy of
+# the placed layout with one spare removed and one spare input left floating, and must see
+# it fail on both.
+SPARE_REPORT = python3 scripts/spare_report.py --plan flow/spare_plan.tcl --lef $(PLATFORM_LEFS)
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+.PHONY: spare-report spare-report-place spare-probe
+
+spare-report: $(FINAL)
+	@mkdir -p $(BUILD)/reports
+	$(SPARE_REPORT) --def $(BUILD)/final/final.def --report $(BUILD)/reports/spares.rpt \
+	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --picture $(BUILD)/reports/spares.png
+
+spare-report-place: $(BUILD)/4_place.def
+	@mkdir -p $(BUILD)/reports
+	$(SPARE_REPORT) --def $< --report $(BUILD)/reports/spares_place.rpt
+
+spare-probe: $(BUILD)/4_place.def
+	@mkdir -p $(PROBE_DIR)
+	python3 tests/spares/spare_probe_def.py $< $(PROBE_DIR)/spare_probe.def
+	@if $(SPARE_REPORT) --def $(PROBE_DIR)/spare_probe.def --report $(PROBE_DIR)/spares.rpt \
+	    > $(PROBE_DIR)/spare_probe.out 2>&1; then \
+	  echo "spare-probe: the report passed a layout with a spare removed and an input floating"; exit 1; fi
+	@grep "^SPARES FAIL\|^FAIL" $(PROBE_DIR)/spare_probe.out | head -6
+	@grep -q "^FAIL incomplete_groups" $(PROBE_DIR)/spare_probe.out
+	@grep -q "^FAIL untied_inputs" $(PROBE_DIR)/spare_probe.out
+	@echo "spare-probe: the report fails the layout on the missing spare and the floating input"
+
+# Frozen start: release 1.2's final layout, rebuilt from its commit with its SHA-256 checked.
+# Release 1.3 kept its ports, pins, pin order and outline (its own [frozen] check, run r23),
+# and the release configuration's [frozen] table compares the new layout with it.
+RELEASES := build/releases
+RELEASE_THREADS := 8
+FROZEN_START := $(RELEASES)/release_1_2/final.def
+RELEASE_1_2_DEF_SHA256 := f2429fe339c1f68af869886d2844d2b9a1d141b1af802a90a963580e28e945c9
+
+frozen-start: $(FROZEN_START)
+
+$(FROZEN_START):
+	scripts/rebuild_release.sh $(RELEASE_1_2) $(RELEASE_1_2_DEF_SHA256) $(@D) $(RELEASE_THREADS)
+
+# Engineering change on a released layout
+# A change is made on the routed database of a released commit, rebuilt with its SHA-256
+# checked, and the RTL and test change is a patch that is applied to a copy of the sources:
+#   make eco-signoff ECO_BASE_COMMIT=C ECO_BASE_DEF_SHA256=S ECO_PATCH=FILE
+# Release 1.3 was the last change made so (commit e34f125, on release 1.2). The sign-off
+# configuration signoff/messina_pac_eco.toml holds the [frozen] exceptions of the change
+# at hand, which make eco-exceptions writes from the change stage's report. These rules
+# belong to the top-level make only, since the change's layout and checks run as make with
+# its own build folder and sources.
 ifeq ($(origin BUILD),file)
 ECO := build/eco
 ECO_BASE := $(ECO)/base
 ECO_SOURCE := $(ECO)/source
 ECO_BUILD := $(ECO)/$(DESIGN)
-ECO_PATCH := eco/event_time.patch
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
-ECO_TESTS := tests/xcheck/xcheck_tb.sv
-ECO_BASE_COMMIT := d140939476fe82dead339089b0e6f913e5c24abd
-ECO_BASE_DEF_SHA256 := f2429fe339c1f68af869886d2844d2b9a1d141b1af802a90a963580e28e945c9
+ECO_TESTS := tests/xcheck/xcheck_tb.sv tests/event_time/event_time_wrap_tb.sv
 ECO_THREADS := 8
+ECO_BASE_COMMIT ?=
+ECO_BASE_DEF_SHA256 ?=
+ECO_PATCH ?=
 
-# The layout of release 1.3, and the flow from its RTL that CI runs through placement
+eco_parameters = @test -n "$(ECO_BASE_COMMIT)" -a -n "$(ECO_BASE_DEF_SHA256)" -a -n "$(ECO_PATCH)" || \
+  { echo "ECO FAIL: give ECO_BASE_COMMIT, ECO_BASE_DEF_SHA256 and ECO_PATCH"; exit 1; }
+
+# The change's layout, and the flow from its RTL through placement
 eco_variables = BUILD=$(1) SYNTH_DIR=$(1)/synth RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
-                SIGNOFF_CONFIG=$(ECO_CONFIG) BASE_RTL="$(RTL)" XCHECK_BENCH=$(ECO_SOURCE)/$(ECO_TESTS) \
+                SIGNOFF_CONFIG=$(ECO_CONFIG) XCHECK_BENCH=$(ECO_SOURCE)/tests/xcheck/xcheck_tb.sv \
                 WRAP_FILES="$(ECO_SOURCE)/model/pac_model_pkg.sv $(ECO_SOURCE)/tests/event_time/event_time_wrap_tb.sv"
 ECO_MAKE = $(MAKE) --no-print-directory $(call eco_variables,$(ECO_BUILD)) ECO_LAYOUT=1
 ECO_FLOW_MAKE = $(MAKE) --no-print-directory $(call eco_variables,$(ECO)/flow)
 
-# Base: release 1.2's final layout from its commit, with its own make and a fixed thread
-# count, so that it is the released layout
-eco-base: $(ECO_BASE)/final.def
-
-$(ECO_BASE)/final.def:
-	@git cat-file -e $(ECO_BASE_COMMIT)^{commit} 2>/dev/null || \
-	  { echo "ECO-BASE FAIL: this checkout does not hold commit $(ECO_BASE_COMMIT) (release 1.2)"; exit 1; }
-	rm -rf $(ECO_BASE)
-	mkdir -p $(ECO_BASE)/source
-	git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE)/source
-	MAKEFLAGS= $(MAKE) -C $(ECO_BASE)/source finish THREADS=$(ECO_THREADS)
-	@sha=$$(sha256sum < $(ECO_BASE)/source/build/$(DESIGN)/final/final.def | cut -d' ' -f1); \
-	  if [ "$$sha" != "$(ECO_BASE_DEF_SHA256)" ]; then \
-	    echo "ECO-BASE FAIL: the rebuilt final DEF has SHA-256 $$sha, not release 1.2's $(ECO_BASE_DEF_SHA256)"; exit 1; \
-	  fi; echo "ECO-BASE PASS: the final DEF is release 1.2's ($$sha)"
-	cp $(ECO_BASE)/source/build/$(DESIGN)/final/final.odb $(ECO_BASE)/final.odb
-	cp $(ECO_BASE)/source/build/$(DESIGN)/final/final.v $(ECO_BASE)/final.v
-	cp $(ECO_BASE)/source/build/$(DESIGN)/synth/synth.v $(ECO_BASE)/synth.v
-	cp $(ECO_BASE)/source/build/$(DESIGN)/reports/scan_chains.txt $(ECO_BASE)/scan_chains.txt
-	cp $(ECO_BASE)/source/build/$(DESIGN)/final/final.def $@
+# Base: the released layout from its commit, with its own make and a fixed thread count
+eco-base:
+	$(eco_parameters)
+	@if [ -f $(ECO_BASE)/final.def ] && [ "$$(cat $(ECO_BASE)/commit 2>/dev/null)" = "$(ECO_BASE_COMMIT)" ]; then \
+	  echo "eco-base: $(ECO_BASE) holds $(ECO_BASE_COMMIT)"; else \
+	  scripts/rebuild_release.sh $(ECO_BASE_COMMIT) $(ECO_BASE_DEF_SHA256) $(ECO_BASE) $(ECO_THREADS) && \
+	  echo $(ECO_BASE_COMMIT) > $(ECO_BASE)/commit; fi
 
 # Sources: the patch on a copy, with a design.json that names the copies
-eco-source: $(ECO_SOURCE)/design.json
-
-$(ECO_SOURCE)/design.json: $(ECO_PATCH) design.json $(RTL) $(BENCH_FILES) $(ECO_TESTS) scripts/eco_source.py
+eco-source:
+	$(eco_parameters)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp --parents design.json $(RTL) $(BENCH_FILES) $(ECO_TESTS) $(ECO_SOURCE)/
-	patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
+	if [ -s $(ECO_PATCH) ]; then patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH); fi
 	python3 scripts/eco_source.py $(ECO_SOURCE)
 
 eco-synth: eco-source
@@ -437,16 +479,20 @@ eco-change: eco-base eco-synth
 eco-layout: eco-change
 	$(ECO_MAKE) finish views
 
-# Pictures and tables of the documents from release 1.3's layout, with the picture of the change
+# Sign-off of the change: its [frozen] exceptions must be those of the change just built
+eco-signoff: eco-layout
+	python3 scripts/frozen_exceptions.py --check $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
+	$(ECO_MAKE) -k signoff-layout change-paths event-time-wrap
+
+# The flow from the change's RTL through placement, with its checks
+eco-ci: eco-source
+	$(ECO_FLOW_MAKE) bench event-time-wrap place place-check equivalence early floorplan-check
+
+# The picture of the change, from the base's and the change's final DEFs
 eco-figures:
-	$(ECO_MAKE) doc-figures
 	python3 scripts/change_picture.py $(ECO_BASE)/final.def $(ECO_BUILD)/final/final.def doc/images/change.png
 
-# The wrap test on release 1.2's RTL, which it must fail
-wrap-probe: eco-source
-	$(ECO_MAKE) event-time-wrap-probe
-
-# The [frozen] exceptions of the sign-off configuration, from the change stage's report
+# The [frozen] exceptions of the change's sign-off configuration, from the change stage's report
 eco-exceptions:
 	python3 scripts/frozen_exceptions.py $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
 endif

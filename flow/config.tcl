@@ -238,3 +238,4 @@ proc report_slack_by_clock {stage} {
 }
 
 source $flow_dir/yield_rules.tcl
+source $flow_dir/spare_plan.tcl

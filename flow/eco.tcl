@@ -106,9 +106,8 @@ set off_trunks [trunks_off_layers $block $trunk_nets $yield_trunk_layers]
 puts "ECO [llength $off_trunks] clock trunks with wire off [join $yield_trunk_layers /]: [join $off_trunks { }]"
 
 if {[llength $off_trunks] > 0} {
-  set smallest [lindex $cts_buffers end]
-  set larger [lindex $cts_buffers end-1]
   # Resize
+  # Each buffer sink takes the next larger clock buffer, the largest aside.
   remove_fillers
   global_route -start_incremental
 
@@ -116,13 +115,17 @@ if {[llength $off_trunks] > 0} {
   foreach name $off_trunks {
     foreach iterm [[$block findNet $name] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] eq $smallest} {
+      set master [[$inst getMaster] getName]
+      set position [lsearch -exact $cts_buffers $master]
+      if {[$iterm isInputSignal] && $position > 0} {
+        set larger [lindex $cts_buffers [expr {$position - 1}]]
         replace_cell [$inst getName] $larger
         lappend resized $inst
+        puts "ECO trunk sink [$inst getName] changed from $master to $larger"
       }
     }
   }
-  puts "ECO [llength $resized] trunk sinks changed from $smallest to $larger"
+  puts "ECO [llength $resized] trunk sinks resized"
 
   # Only the resized buffers may move, and the padding holds for them.
   set locked {}

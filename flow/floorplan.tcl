@@ -174,6 +174,17 @@ if {$layout_kind eq "strip"} {
   puts [format "FLOORPLAN narrow: macro block at x %.2f, top %.2f um" $x0 $strip_top]
 }
 
+# Die margin beside the macro strip
+# The edge macros sit flush with the core, and the 0.96 um margin between them and the die edge
+# is the only north-south way past a macro off Metal5. A clock trunk from the channel to the
+# field was routed there on Metal2, off its layers, so the margin is closed below Metal5.
+set die_right [expr {$core_margin_x * 2 + $core_width}]
+foreach layer_name {Metal1 Metal2 Metal3 Metal4} {
+  set layer [[$db getTech] findLayer $layer_name]
+  odb::dbObstruction_create $block $layer 0 0 [um $left] [um [expr {$strip_top + $macro_halo_other}]]
+  odb::dbObstruction_create $block $layer [um $right] 0 [um $die_right] [um [expr {$strip_top + $macro_halo_other}]]
+}
+
 # Halos
 # cut_rows takes one halo for both horizontal edges, so the edge away from the pins gets a blockage for the rest.
 cut_rows -halo_width_x $macro_halo_other -halo_width_y $macro_halo_pins

@@ -3,12 +3,16 @@
 source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/scan_chains.tcl
 source $flow_dir/guides.tcl
+source $flow_dir/spares.tcl
 
 set_thread_count $thread_count
 load_stage 3_pdn
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-$signal_layer_max -clock [join $yield_trunk_layers -]
 set_placement_padding -masters $yield_padded_masters -left $yield_padding_sites -right $yield_padding_sites
+
+# Spare cells, placed and fixed first, so that the logic places around them
+place_spares $block
 
 # First placement and scan chains
 seed_placement $block
@@ -23,6 +27,7 @@ stitch_scan_chains $scan_chains $lockup_latch $report_dir/scan_chains.txt
 buffer_ports
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+tie_spares $block
 estimate_parasitics -placement
 repair_design
 global_connect

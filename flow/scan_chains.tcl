@@ -267,8 +267,9 @@ proc stitch_scan_chains {chain_count latch_master report} {
 
   # Flops by clock domain
   set flops {}
+  # Spare flops stay out of the chains, with their scan pins tied (flow/spare_plan.tcl)
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![string match "${::spare_prefix}*" [$inst getName]]} {
       set domain [clock_root [$inst findITerm CLK]]
       if {![string match clk_* $domain]} {
         scan_fail "flop [$inst getName] is clocked from $domain, not a clock port"

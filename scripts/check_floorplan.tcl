@@ -520,15 +520,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 }
+# Spare flops stay out of the chains while their clock and scan pins are on their own
+# group's ties. A spare flop with any of them connected elsewhere must be in a chain.
 set flop_total 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
-    incr flop_total
+  if {![is_scan_flop $inst]} {
+    continue
   }
+  set name [$inst getName]
+  if {[regexp "^(${spare_prefix}\\d+)_" $name -> group]} {
+    set tied 1
+    foreach pin {CLK SCD SCE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || ![string match "${group}_low_*" [$net getName]]} {
+        set tied 0
+      }
+    }
+    if {$tied} {
+      incr spare_flops
+      continue
+    }
+  }
+  incr flop_total
 }
 set spread [expr {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths]}]
 check scan_chains [expr {[llength $chain_notes] == 0 && $seen == $flop_total}] \
-  [expr {[llength $chain_notes] ? [join $chain_notes "; "] : "$scan_chains chains hold $seen of $flop_total scan flops"}]
+  [expr {[llength $chain_notes] ? [join $chain_notes "; "] : "$scan_chains chains hold $seen of $flop_total scan flops, $spare_flops spare flops tied outside them"}]
 check scan_balance [expr {$spread <= $chain_spread && $seen > 0}] "lengths $chain_lengths, spread $spread (at most $chain_spread)"
 
 finish

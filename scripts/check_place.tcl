@@ -37,14 +37,43 @@ foreach line [split $text "\n"] {
 result sdc_names $problems
 
 # Unconstrained endpoints and other gaps
+# Spare flops have their clock pins tied low by plan, so the timer lists them as unclocked.
+# Only such pins on their group's own tie nets are let through.
 with_output_to_variable text { check_setup -verbose }
 set problems {}
+set header ""
+set spare_clocks 0
 foreach line [split $text "\n"] {
-    if {[string trim $line] ne ""} {
-        lappend problems $line
+    set line [string trimright $line]
+    if {[string trim $line] eq ""} {
+        continue
     }
+    if {![string match " *" $line]} {
+        set header $line
+        set header_listed 0
+        continue
+    }
+    set pin [string trim $line]
+    if {[string match "*unclocked register/latch pins*" $header]
+        && [regexp "^(${spare_prefix}\\d+)_\\w+/CLK$" $pin -> group]} {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
+            && [regexp "^${group}_low_\\d+$" [[$iterm getNet] getName]]} {
+            incr spare_clocks
+            continue
+        }
+    }
+    if {!$header_listed} {
+        lappend problems $header
+        set header_listed 1
+    }
+    lappend problems $line
+}
+if {$header ne "" && [llength $problems] == 0 && $spare_clocks == 0} {
+    lappend problems $header
 }
 result check_setup $problems
+lappend lines "NOTE $spare_clocks spare flop clock pins tied low by plan"
 
 # Macros inside the die, placed, apart and in a legal orientation
 set die [$block getDieArea]

@@ -124,3 +124,11 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 what = "unread_input"
 names = ["rxa_i[0]", "rxa_i[1]", "rxa_i[6]", "rxa_i[7]", "rxa_i[12]", "rxa_i[13]", "rxa_i[18]", "rxa_i[19]", "rxa_q[0]", "rxa_q[1]", "rxa_q[6]", "rxa_q[7]", "rxa_q[12]", "rxa_q[13]", "rxa_q[18]", "rxa_q[19]"]
 reason = "at SAMPLE_W = 3 the requantizer rounds with (v + 4) >> 3, which never reads the two low bits of a 6-bit component"
+
+# Release 1.4 is a new layout of release 1.3's design inside the chip's frozen outline and
+# pins. Release 1.2's final layout is the start, rebuilt from its commit by make frozen-start,
+# since release 1.3 kept its ports, pins, pin order and outline.
+[frozen]
+start = "build/releases/release_1_2/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip around the block is built to release 1.2's ports, pin shapes, pin order and outline, which release 1.3 kept"

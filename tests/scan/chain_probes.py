@@ -7,6 +7,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf(rbp|rbpq|bbp)_\d+$")
 PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
+SPARE = re.compile(r"(spare_g\d+)_")
 LOCKUP_LATCH = re.compile(r"sg13g2_dllrq_\d+$")
 CLOCK_BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d)_\d+$")
 CLOCK_INVERTER = re.compile(r"sg13g2_inv_\d+$")
@@ -123,7 +124,18 @@ def check_chains(chains, cells):
                 source = clock_source(drivers, pins.get("GATE_N"))
                 if source != (clock, 0):
                     raise ChainError(f"chain {chain}: lockup {name} is gated from {describe(source)}, not from {clock}")
-    unstitched = sorted(name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and name not in seen)
+    # Spare flops stay out of the chains with their clock and scan pins on their group's ties
+    spares = [name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and SPARE.match(name)]
+    for name in spares:
+        group = SPARE.match(name).group(1)
+        pins = cells[name][1]
+        for pin in ("CLK", "SCD", "SCE"):
+            if not re.fullmatch(re.escape(group) + r"_low_\d+", pins.get(pin) or ""):
+                raise ChainError(f"spare flop {name}: {pin} is on {pins.get(pin)}, not on a tie of {group}")
+        if name in seen:
+            raise ChainError(f"spare flop {name} is stitched into a chain")
+    unstitched = sorted(name for name, (cell, _) in cells.items()
+                        if SCAN_FLOP.match(cell) and name not in seen and name not in spares)
     plain = sorted(name for name, (cell, _) in cells.items() if PLAIN_FLOP.match(cell))
     if unstitched:
         raise ChainError(f"scan flops in no chain: {len(unstitched)}, the first {unstitched[0]}")
