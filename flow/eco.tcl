@@ -117,7 +117,7 @@ if {[llength $off_trunks] > 0} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set position [lsearch -exact $cts_buffers $master]
-      if {[$iterm isInputSignal] && $position > 0} {
+      if {[$iterm isInputSignal] && $position > 0 && ![$inst isDoNotTouch]} {
         set larger [lindex $cts_buffers [expr {$position - 1}]]
         replace_cell [$inst getName] $larger
         lappend resized $inst

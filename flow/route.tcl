@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 set replaced 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $yield_padded_masters} {
+  if {[[$inst getMaster] getName] ni $yield_padded_masters || [$inst isFixed]} {
     continue
   }
   set box [$inst getBBox]
@@ -162,7 +162,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name $violating {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
-    if {[dict exists $larger_buffer $master]} {
+    if {[dict exists $larger_buffer $master] && ![$inst isDoNotTouch]} {
       replace_cell $name [dict get $larger_buffer $master]
       incr resized
     }

@@ -289,7 +289,8 @@ proc tie_spares {block} {
     }
     foreach inst [dict get $group_cells $group] {
       foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+        if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}
+            || [[$inst getMaster] getName] in $::spare_open_inputs} {
           continue
         }
         lassign [$iterm getAvgXY] ok px py

@@ -120,6 +120,7 @@ class Plan:
             self.tie_pin = values["spare_tie_pin"]
             self.fanout = int(values["spare_tie_fanout"])
             self.reach = float(values["spare_reach"])
+            self.open_inputs = set(tcl_words(values.get("spare_open_inputs", "")))
 
             # Cells of one group over all its rows
             self.per_group = Counter()
@@ -692,9 +693,17 @@ class Spares:
         self.report.need("plan", "def", "COMPONENTS", "NETS", "masters")
         self.need_spares()
         checked = 0
+        opened = 0
         faults = []
         for group, component in self.non_ties():
             for pin in self.masters[component.master].inputs():
+                # Inputs that the plan leaves open must be on no net
+                if component.master in self.plan.open_inputs:
+                    opened += 1
+                    net = self.layout.pin_net.get((component.name, pin))
+                    if net is not None:
+                        faults.append(f"{component.name}/{pin} is on {net}, planned open")
+                    continue
                 checked += 1
                 reason = self.untied(component.name, pin, group)
                 if reason:
@@ -702,8 +711,8 @@ class Spares:
         if checked == 0:
             raise CannotRun("the spares have no inputs")
         if faults:
-            return False, f"{len(faults)} of {checked} inputs not tied by their group: {listed(faults)}", faults
-        return True, f"{checked} inputs tied to their own group's tie cells", []
+            return False, f"{len(faults)} of {checked + opened} inputs off the plan: {listed(faults)}", faults
+        return True, f"{checked} inputs tied to their own group's tie cells, {opened} left open by plan", []
 
     def check_tie_fanout(self):
         self.report.need("plan", "def", "COMPONENTS", "NETS", "masters")
@@ -911,6 +920,35 @@ class Spares:
             f"Median: {distances[len(distances) // 2]:.1f} um",
             f"99th percentile: {percentile:.1f} um",
             f"Beyond {self.plan.reach:.1f} um: {over} cells"]))
+
+        # A fix that needs more cells than one group holds takes the next groups too. For the
+        # logic cells of each region, the distance to the first, second and fourth nearest group.
+        rows = []
+        for region in self.plan.regions:
+            if region.name in ("core", "field"):
+                continue
+            rx1, ry1, rx2, ry2 = (round(value * self.layout.units) for value in region.box)
+            nearest = []
+            for component in self.layout.components.values():
+                if self.kind(component) != "logic":
+                    continue
+                x1, y1, x2, y2 = self.box(component)
+                x = (x1 + x2) / 2
+                y = (y1 + y2) / 2
+                if not (rx1 <= x <= rx2 and ry1 <= y <= ry2):
+                    continue
+                ranked = sorted(math.hypot(max(gx1 - x, 0, x - gx2), max(gy1 - y, 0, y - gy2))
+                                for _, (gx1, gy1, gx2, gy2) in boxes)
+                nearest.append([self.um(value) for value in ranked[:4]])
+            if not nearest or len(boxes) < 4:
+                continue
+            cells = []
+            for rank in (0, 1, 3):
+                values = sorted(entry[rank] for entry in nearest)
+                cells.append(f"{values[len(values) // 2]:.0f} / {values[-1]:.0f}")
+            rows.append([region.name, str(len(nearest))] + cells)
+        self.report.tables.append(("Reach of the nearest groups, median / worst in um",
+                                   table(["Region", "Logic cells", "1st group", "2nd group", "4th group"], rows)))
         return distance <= self.plan.reach, figures, []
 
     def check_leakage(self, liberty):
