@@ -422,7 +422,6 @@ ECO_BUILD := $(ECO)/$(DESIGN)
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
-ECO_TESTS := tests/xcheck/xcheck_tb.sv tests/event_time/event_time_wrap_tb.sv
 ECO_THREADS := 8
 ECO_BASE_COMMIT ?=
 ECO_BASE_DEF_SHA256 ?=
@@ -446,12 +445,14 @@ eco-base:
 	  scripts/rebuild_release.sh $(ECO_BASE_COMMIT) $(ECO_BASE_DEF_SHA256) $(ECO_BASE) $(ECO_THREADS) && \
 	  echo $(ECO_BASE_COMMIT) > $(ECO_BASE)/commit; fi
 
-# Sources: the patch on a copy, with a design.json that names the copies
+# Sources: the base commit's own with the patch on a copy, and a design.json that names the copies.
+# They are taken from the base commit, because the checkout may already hold a released change,
+# on which its patch no longer applies.
 eco-source:
 	$(eco_parameters)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
-	cp --parents design.json $(RTL) $(BENCH_FILES) $(ECO_TESTS) $(ECO_SOURCE)/
+	git archive $(ECO_BASE_COMMIT) design.json rtl tb model tests | tar -x -C $(ECO_SOURCE)
 	if [ -s $(ECO_PATCH) ]; then patch -p1 -s -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH); fi
 	python3 scripts/eco_source.py $(ECO_SOURCE)
 
@@ -462,7 +463,7 @@ eco-synth: eco-source
 # placed, clocked, stitched and routed. The release's own ECO and finish stages follow.
 # Synthesis runs in a make call of its own ahead of the change, whose stamp hashes its netlist.
 ECO_CHANGE := $(ECO_BUILD)/change
-$(eval $(call stamp_rule,$(ECO_BUILD)/stamps/change.sha,$(FLOW_DIR)/change.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/eco_patch.py $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BUILD)/synth/synth.v,$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(ECO_BUILD)/stamps/change.sha,$(FLOW_DIR)/change.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/eco_patch.py scripts/trunk_spacing.tcl $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BUILD)/synth/synth.v,$(TOOL_VERSIONS)))
 
 $(ECO_BUILD)/6_route.odb $(ECO_BUILD)/6_route.def &: $(ECO_BUILD)/stamps/change.sha
 	rm -rf $(ECO_CHANGE)

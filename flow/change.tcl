@@ -343,6 +343,7 @@ place_new_cells $added
 
 # Join the pins to the nearest net of the driver's buffer tree that has room. A clock pin
 # takes only a leaf net, whose loads are registers or gates, so that no trunk gains a load.
+# A new clock gate's clock pin moves again once its leaf buffers stand.
 proc buffer_tree {root} {
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -368,11 +369,15 @@ proc net_loads {net} {
   return $loads
 }
 set crowded 0
+set gate_clocks {}
 foreach item $pending {
   lassign $item iterm root
   set inst [$iterm getInst]
   lassign [inst_center $inst] x y
   set clock [expr {[$iterm isClocked] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$root getSigType] eq "CLOCK"}]
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend gate_clocks $item
+  }
   $iterm disconnect
   set best ""
   set best_distance 0
@@ -476,6 +481,169 @@ if {[llength $clock_buffers] > 0} {
 }
 lappend trunk_nets {*}$new_trunks
 puts "CHANGE [llength $clock_buffers] leaf buffers under [llength $new_trunks] new clock gates"
+
+# Clock gates by arrival
+# A new gate on a leaf net clocks its flops a gate and a leaf buffer behind the rest of the tree,
+# which the hold repair then pays for. Each gate's delay to its flops is measured on the leaf net
+# that it joined above, and the nets of its root's tree whose arrival is nearest the flops' mean
+# less that delay are tried on the estimate, since a long branch on a trunk also delays every flop
+# behind it. A trial costs the larger of the new flops' offset from the mean and the tree's growth
+# beyond its spread. Of the trials within a quarter of that spread of the least cost, the gate
+# takes the nearest net.
+proc pin_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+proc clock_sinks {net} {
+  set nets [list $net]
+  set sinks {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set output NULL
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        set output [$inst findITerm X]
+      } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
+        set output [$inst findITerm GCLK]
+      } elseif {[$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $sinks
+}
+proc arrival_figures {iterms} {
+  set arrivals {}
+  foreach iterm $iterms {
+    set arrival [pin_arrival $iterm]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+estimate_parasitics -placement
+set is_new_register [dict create]
+foreach inst $new_registers {
+  dict set is_new_register $inst 1
+}
+set tree_sinks [dict create]
+set gate_moves {}
+foreach item $gate_clocks {
+  lassign $item iterm root
+  set gate [$iterm getInst]
+  if {![dict exists $tree_sinks $root]} {
+    set sinks {}
+    foreach sink [clock_sinks $root] {
+      if {![dict exists $is_new_register [$sink getInst]]} {
+        lappend sinks $sink
+      }
+    }
+    dict set tree_sinks $root $sinks
+  }
+  lassign [arrival_figures [dict get $tree_sinks $root]] mean earliest latest
+  set flops [lindex [arrival_figures [clock_sinks [[$gate findITerm GCLK] getNet]]] 0]
+  set arrival [pin_arrival $iterm]
+  if {$mean eq "" || $flops eq "" || $arrival eq ""} {
+    puts "CHANGE-ERROR: no clock arrival at [$gate getName], its flops or the flops of [$root getName]"
+    exit 1
+  }
+  lappend gate_moves [list $iterm $root [expr {$mean - ($flops - $arrival)}]]
+}
+
+set trial_count 12
+set joined_trunks {}
+set gate_trials [dict create]
+set gate_lines [dict create]
+foreach move $gate_moves {
+  lassign $move iterm root target
+  set gate [$iterm getInst]
+  set gate_sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  lassign [arrival_figures [dict get $tree_sinks $root]] mean earliest latest
+  set spread [expr {$latest - $earliest}]
+  lassign [inst_center $gate] x y
+  set candidates {}
+  foreach net [buffer_tree $root] {
+    set loads {}
+    foreach load [net_loads $net] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 0 || [llength $loads] >= $cts_leaf_fanout} {
+      continue
+    }
+    # Arrival at the load nearest the gate
+    set distance ""
+    foreach load $loads {
+      lassign [inst_center [$load getInst]] load_x load_y
+      set gap [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance eq "" || $gap < $distance} {
+        set distance $gap
+        set nearest $load
+      }
+    }
+    set arrival [pin_arrival $nearest]
+    if {$arrival ne ""} {
+      lappend candidates [list $net [expr {abs($arrival - $target)}] $distance $arrival]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts "CHANGE-ERROR: no net of [$root getName] with room for [$gate getName]"
+    exit 1
+  }
+
+  # Trials
+  set start_net [$iterm getNet]
+  set trials {}
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$trial_count - 1}]] {
+    lassign $candidate net error distance arrival
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    set flops [lindex [arrival_figures $gate_sinks] 0]
+    lassign [arrival_figures [dict get $tree_sinks $root]] trial_mean trial_earliest trial_latest
+    set growth [expr {max(0.0, $trial_latest - $latest, $earliest - $trial_earliest)}]
+    set cost [expr {max(abs($flops - $trial_mean), $growth)}]
+    lappend trials [list $net $cost $distance $arrival $flops $trial_mean $growth]
+  }
+  set trials [lsort -real -index 1 $trials]
+  set least [lindex $trials 0 1]
+  set best ""
+  foreach trial $trials {
+    if {[lindex $trial 1] <= $least + $spread / 4 && ($best eq "" || [lindex $trial 2] < [lindex $best 2])} {
+      set best $trial
+    }
+  }
+  lassign $best net cost distance arrival flops trial_mean growth
+  $iterm disconnect
+  $iterm connect $net
+  touch $start_net
+  touch $net
+  set kind leaf
+  if {[$net getNonDefaultRule] eq $trunk_rule} {
+    set kind trunk
+    lappend joined_trunks [$net getName]
+  }
+  set line [format "clock_gate %s net %s %s arrival %.3f target %.3f flops %.3f mean %.3f spread %.3f growth %.3f distance %.1f" \
+    [$gate getName] [$net getName] $kind $arrival $target $flops $trial_mean $spread $growth \
+    [expr {$distance / double([$block getDefUnits])}]]
+  dict set gate_trials $iterm [list $target $spread $trials]
+  dict set gate_lines [$gate getName] $line
+  puts "CHANGE $line"
+}
+estimate_parasitics -placement
 
 # Scan: each new flop goes into a link between two clk_core flops, taking the shortest chain
 # among the links that add at most 100 um more wire than the best one, so that the chains stay
@@ -603,20 +771,23 @@ if {[info exists env(ROUTE_HOOK)] && $env(ROUTE_HOOK) ne ""} {
   source $env(ROUTE_HOOK)
 }
 global_route -end_incremental
-set tech [$db getTech]
-set lower [$tech findLayer [lindex $yield_trunk_layers 0]]
-set upper [$tech findLayer [lindex $yield_trunk_layers end]]
-foreach name $new_trunks {
-  set net [$block findNet $name]
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni $yield_trunk_layers} {
-      set box [$guide getBox]
-      odb::dbGuide_destroy $guide
-      odb::dbGuide_create $net $lower $upper $box 0
-      odb::dbGuide_create $net $upper $lower $box 0
+proc trunk_guides {names} {
+  set tech [$::db getTech]
+  set lower [$tech findLayer [lindex $::yield_trunk_layers 0]]
+  set upper [$tech findLayer [lindex $::yield_trunk_layers end]]
+  foreach name $names {
+    set net [$::block findNet $name]
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni $::yield_trunk_layers} {
+        set box [$guide getBox]
+        odb::dbGuide_destroy $guide
+        odb::dbGuide_create $net $lower $upper $box 0
+        odb::dbGuide_create $net $upper $lower $box 0
+      }
     }
   }
 }
+trunk_guides [concat $new_trunks $joined_trunks]
 filler_placement $fill_cells
 global_connect
 detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
@@ -649,6 +820,136 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   filler_placement $fill_cells
   global_connect
+  detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -output_drc $report_dir/change_drc.rpt -verbose 1
+}
+
+# Joined trunks on the trunk rules
+# A gate's clock pin on a trunk brings a branch and a via stack down to Metal1. Where the route
+# leaves such a trunk off its layers or nearer than the rule to supply or macro metal, the gate
+# moves to its best trial on a net not yet refused, and both nets are routed again. A signal net
+# too near is left to the ECO stage, which routes it again under the hard rule: it stands beside
+# the gate's pin, where any trunk would meet it.
+source $project_dir/scripts/trunk_spacing.tcl
+set dbu [$block getDefUnits]
+set access_reach [expr {round(2.0 * $dbu)}]
+set refused [dict create]
+set refusals {}
+for {set round 1} {$round <= 3} {incr round} {
+  set joined_trunks [lsort -unique $joined_trunks]
+  set problems [dict create]
+  foreach name $joined_trunks {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set problems $name "no wire"
+      continue
+    }
+    # Wire within 2 um of a cell of the net is pin access
+    set cells {}
+    foreach iterm [$net getITerms] {
+      lappend cells [[$iterm getInst] getBBox]
+    }
+    set off 0.0
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
+    while {[$walk getNextPath $path]} {
+      while {[$walk getNextShape $step]} {
+        set shape [odb::dbWirePathShape_shape_get $step]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in $yield_trunk_layers} {
+          continue
+        }
+        set near 0
+        foreach box $cells {
+          if {[$shape xMin] >= [$box xMin] - $access_reach && [$shape xMax] <= [$box xMax] + $access_reach &&
+              [$shape yMin] >= [$box yMin] - $access_reach && [$shape yMax] <= [$box yMax] + $access_reach} {
+            set near 1
+            break
+          }
+        }
+        if {!$near} {
+          set off [expr {$off + max([$shape getDX], [$shape getDY]) / double($dbu)}]
+        }
+      }
+    }
+    if {$off > 0} {
+      dict set problems $name [format "%.2f um of wire off %s" $off [join $yield_trunk_layers /]]
+    }
+  }
+  set nets {}
+  foreach name $joined_trunks {
+    lappend nets [$block findNet $name]
+  }
+  if {[llength $nets] > 0} {
+    foreach miss [trunk_spacing_misses $block $nets $yield_trunk_layers $yield_trunk_spacing] {
+      lassign $miss trunk layer x1 y1 x2 y2 gap kind owner
+      set reason [format "%s at %.3f %.3f is %.3f um from %s %s" $layer \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$gap / double($dbu)}] $kind $owner]
+      if {$kind eq "net"} {
+        puts "CHANGE joined trunk $trunk on $reason, left to the ECO stage"
+      } elseif {![dict exists $problems $trunk]} {
+        dict set problems $trunk $reason
+      }
+    }
+  }
+  puts "CHANGE trunk check round $round: [dict size $problems] of [llength $joined_trunks] joined trunks off the trunk rules"
+  if {[dict size $problems] == 0} {
+    break
+  }
+  if {$round == 3} {
+    puts "CHANGE-ERROR: joined trunks still off the trunk rules: [join [dict keys $problems] { }]"
+    exit 1
+  }
+
+  global_route -start_incremental
+  set rerouted [dict keys $problems]
+  dict for {name reason} $problems {
+    dict set refused $name $reason
+    dict for {iterm entry} $gate_trials {
+      if {[[$iterm getNet] getName] ne $name} {
+        continue
+      }
+      lassign $entry target spread trials
+      set next ""
+      foreach trial $trials {
+        if {![dict exists $refused [[lindex $trial 0] getName]]} {
+          set next $trial
+          break
+        }
+      }
+      set gate [$iterm getInst]
+      if {$next eq ""} {
+        puts "CHANGE-ERROR: no net left for [$gate getName] after $name: $reason"
+        exit 1
+      }
+      lassign $next net cost distance arrival flops trial_mean growth
+      $iterm disconnect
+      $iterm connect $net
+      lappend rerouted [$net getName]
+      set kind leaf
+      if {[$net getNonDefaultRule] eq $trunk_rule} {
+        set kind trunk
+        lappend joined_trunks [$net getName]
+      }
+      set line [format "clock_gate %s net %s %s arrival %.3f target %.3f flops %.3f mean %.3f spread %.3f growth %.3f distance %.1f" \
+        [$gate getName] [$net getName] $kind $arrival $target $flops $trial_mean $spread $growth [expr {$distance / double($dbu)}]]
+      dict set gate_lines [$gate getName] $line
+      lappend refusals "clock_gate_refused [$gate getName] net $name $reason"
+      puts "CHANGE [$gate getName] leaves $name, $reason"
+      puts "CHANGE $line"
+    }
+    set joined_trunks [lsearch -all -inline -not -exact $joined_trunks $name]
+  }
+  foreach name [lsort -unique $rerouted] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  trunk_guides $joined_trunks
   detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
     -output_drc $report_dir/change_drc.rpt -verbose 1
 }
@@ -707,6 +1008,12 @@ foreach inst $clock_buffers {
 }
 foreach item $stitched {
   puts $report "stitched [join $item { }]"
+}
+dict for {name line} $gate_lines {
+  puts $report $line
+}
+foreach line $refusals {
+  puts $report $line
 }
 close $report
 puts "CHANGE cells added $cells_added, removed $cells_removed, resized $cells_resized, moved $cells_moved, nets rerouted [dict size $touched]"

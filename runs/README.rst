@@ -269,6 +269,17 @@ the workload run at the typical corner.
      - 0
      - 850,411
      - 54.32 (62.57 with glitches)
+   * - `r26 <r26_change_tap_rule.rst>`_
+     - ec3e124 and the tap rule
+     - release 1.3's change made again, its clock gates tapped by arrival:
+       sign-off passes all but the record check
+     - 0.329
+     - 0
+     - 0.121
+     - 0
+     - 0
+     -
+     -
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
