@@ -137,8 +137,9 @@ views: $(HANDOFF)/$(DESIGN).gds
 
 # Pictures and the pin table of the documents, from the final layout and its abstract.
 # Their outputs are committed.
-doc-figures: $(HANDOFF)/$(DESIGN).gds
+doc-figures: $(HANDOFF)/$(DESIGN).gds spare-report
 	cp $(BUILD)/final/final.png doc/images/layout.png
+	cp $(BUILD)/reports/spares.png doc/images/spares.png
 	python3 scripts/placement_picture.py $(BUILD)/final/final.def doc/images/placement.png
 	python3 scripts/pin_table.py $(HANDOFF)/$(DESIGN).lef doc/pin_table.rst
 	python3 scripts/port_requirements.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib doc/port_requirements.rst

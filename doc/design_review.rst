@@ -15,7 +15,9 @@ first (C1 to C9), and trial layouts then replaced it by the plan that release
 1.2 carries, whose review gave T1 to T5. The plan of release 1.3, the event time
 stamp and its engineering change on release 1.2's routed layout, was reviewed
 before its RTL was written and gave E1 to E12, and a review of release 1.2
-gave H1.
+gave H1. A review of release 1.3 gave J1 and J2, and the spare cell plan of
+release 1.4 was reviewed before its layout by working seven late changes and
+hazards through it, which gave K1 to K13.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -469,8 +471,128 @@ selected by ``+test=NAME``.
      - Reworded in the design's own terms ("Trial layouts weighed", "that
        cycle is called an accept").
      - Documents of release 1.3
-
-The first pass also corrected three budgets without a failing case.
+   * - J1
+     - ``rtl/``, ``tb/`` and ``model/`` still held release 1.2, and release
+       1.3's design existed only as a patch applied to a copy in the build
+       folder. A reader of the sources saw the wrong design, and the next
+       change would have stacked a patch on a patch.
+     - medium
+     - The patch is folded into the sources and removed. The change flow
+       takes its base commit, the base's SHA-256 and its patch as parameters,
+       and takes the base commit's own sources.
+     - Bench runs, wrap test and its probe on the folded sources; synthesis
+       gives release 1.3's netlist byte for byte; ``make signoff`` in run r25
+   * - J2
+     - The change's three clock gates hung on leaf nets, so their 96 flops
+       were clocked up to 1.1 ns after the tree's mean at the slow corner
+       (run r23), and the ECO stage added about 300 hold cells to the change.
+     - low
+     - Release 1.4 is a new layout, whose tree takes the new flops with the
+       rest. For the next change, the change stage taps a new gate on the net
+       of the tree whose arrival, plus the gate's own delay to its flops,
+       keeps them within the tree's spread.
+     - ``make clock-report`` in run r25; release 1.3's change made again with
+       the new rule
+   * - K1
+     - No flow makes a change in metal alone. Every step of the change flow
+       adds or resizes cells (new instances and ties, leaf buffers, repair
+       buffers, diodes, fill, the ECO stage's hold repair), and no sign-off
+       configuration keeps the base layers.
+     - high
+     - Open. A metal-only mode of the change stage must map the patch's gates
+       onto free spares of the nearest complete groups, lift ``dont_touch``
+       from them and their tie nets, reroute only the touched nets and fail
+       rather than add a cell, with a configuration whose ``[frozen]`` table
+       keeps the base layers.
+     - Not yet run. The test is a change of an inverted condition in the
+       search unit on release 1.4's database, with 0 cells added, removed,
+       resized or moved
+   * - K2
+     - A group had no delay cell, so hold could not be repaired in metal. A
+       ``buf_2`` adds about 0.07 ns at the fast corner, a new ``clk_reg``
+       flop needs 0.5 ns of hold uncertainty, and release 1.3's change took
+       about three hold cells a register.
+     - high
+     - Two ``sg13g2_dlygate4sd3_1`` in every group, about 0.3 ns each at the
+       fast corner.
+     - ``make spare-report`` (cell types) in run r25
+   * - K3
+     - A spare clock gate alone reaches the 150 ps clock slew limit with about
+       12 fF of wire, while the flops of an 8-bit register span four groups.
+     - medium
+     - The specification has the gate drive its flops through the group's
+       ``buf_4``, with the gate-to-buffer net as a clock trunk.
+     - Specification, section "Spare cells". No change has used it yet
+   * - K4
+     - Reach was measured to the nearest group only, while a register fix
+       needs the flops of four groups.
+     - medium
+     - The spare report gives the distance to the first, second and fourth
+       nearest group by region, and the specification states it.
+     - ``make spare-report`` in run r25 (register file: fourth group at about
+       120 µm at the median)
+   * - K5
+     - The mix did not follow release 1.3's own change, whose 228 gates were
+       mostly NAND3, NAND4 and A22OI, which no group held.
+     - medium
+     - One ``a22oi_1``, one ``nand3_1`` and one ``nand4_1`` in every group
+     - ``make spare-report`` (cell types) in run r25
+   * - K6
+     - The plan did not say where a used flop's reset goes, and no group had a
+       logic 1.
+     - medium
+     - One ``sg13g2_tiehi`` in every group. The specification names the reset
+       source for each domain.
+     - ``make spare-report`` (unloaded outputs) in run r25
+   * - K7
+     - Only three groups lay within 100 µm of an ungated ``clk_reg`` leaf with
+       room, and the plan gave no figure by domain.
+     - medium
+     - One more group at the register port, and the specification says which
+       groups serve ``clk_reg`` and ``clk_adc``.
+     - ``make spare-report`` (regions) in run r25. The report gives no table
+       by clock domain
+   * - K8
+     - A new wire longer than about 240 µm below the joining layer breaks the
+       antenna ratio at a spare's input, and the flow's cures (diodes, larger
+       buffers) change base layers.
+     - medium
+     - One ``sg13g2_antennanp`` in every group with its pin open, and the
+       specification gives the lengths.
+     - ``make spare-report`` (open inputs) in run r25
+   * - K9
+     - The sign-off had not judged a layout with spares: 178 registers that
+       the synthesized netlist lacks and about 2,000 open outputs.
+     - medium
+     - Full sign-off of the release 1.4 layout
+     - Run r25
+   * - K10
+     - The route stage's diode spacing and antenna resizing and the ECO
+       stage's trunk resizing could move or resize a spare, and CI checks the
+       spares only after placement.
+     - low
+     - The three loops pass over fixed and ``dont_touch`` cells. ``make
+       signoff`` runs the spare report on the final DEF.
+     - ``make spare-report`` (fixed, cell types) in run r25
+   * - K11
+     - The plan listed an off-by-one compare, which needs about 30 cells a lane.
+     - low
+     - The specification says that it is made by swapping the comparator's
+       operands.
+     - Specification, section "Spare cells"
+   * - K12
+     - The plan gave no timing guidance, while the likely regions hold paths
+       with about 1 ns of setup slack.
+     - low
+     - The specification gives the delay of one spare stage with its wires.
+     - Specification, section "Spare cells"
+   * - K13
+     - A change must lift ``dont_touch`` from the spare and its tie net
+       before it moves a pin, which the plan did not say.
+     - low
+     - One sentence in the specification, and the step in the metal-only
+       flow of K1
+     - Specification, section "Spare cells"
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

@@ -6,59 +6,36 @@ the chip carries one copy. This page gives what the chip needs to place,
 connect, time and test it. The ports and registers are specified in the page
 *Messina-PAC interface*, and the design in *Messina-PAC design specification*.
 
-Changes in release 1.3
+Changes in release 1.4
 ----------------------
 
-Release 1.3 adds the read-only register ``EVENT_TIME`` at word address 0x00C
-and raises ``ID``'s revision field to 0x02 (interface page, sections "Event
-time" and "Registers"). Ports, pins, outline, layers, budgets and the event
-port's timing are as in release 1.2. The change was made on release 1.2's
-routed layout, so release 1.2's cells and clock tree are where they were. The
-chip team must take these from release 1.3:
+Release 1.4 is a new layout of release 1.3's design, with spare cells for
+changes in metal alone. The function, the registers, the ports, the pin shapes
+and their order, the outline, the layers and every budget are as in release
+1.3, and the sign-off's ``[frozen]`` check compares ports, pins, pin order and
+outline with release 1.2's layout, which release 1.3 kept. The chip team must
+take these from release 1.4:
 
 - the GDS, the netlist, the SPEF and Liberty views and the abstract, since
-  cells, wires and arcs have changed around the register file,
-- new scan patterns, because 98 flops joined chains 3, 4 and 5 (32, 32 and 34
-  of them), which now hold 889, 889 and 891 flops, while the other five hold
-  856 or 857. A shift needs 891 cycles.
+  every cell and wire has a new place,
+- new scan patterns, because the chains were stitched again and hold 869 or
+  870 flops each. A shift needs 870 cycles.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 54
+The hand-off netlist holds the 2,759 spare cells in 89 groups, named
+``spare_g<NN>_...``. They drive nothing, and their inputs are tied low by
+their own tie cells. The chip's own checks must take them as they are: the
+spare flops are outside the scan chains, with their clock, scan and reset pins
+tied low, and a netlist comparison finds no compare point behind them. The
+picture shows the groups over the layout. The specification's section "Spare
+cells" gives the plan and how a change uses them.
 
-   * - Change (run r22)
-     - Figure
-   * - Registers added
-     - 98 flops (``window_time``, ``event_time`` and ``kept_time`` of 32 bits,
-       ``time_kept``, ``time_select``) and 3 clock gates, all on clk_core
-   * - Gates from the new synthesis
-     - 228, on the 32 reply-word registers and the new ones
-   * - Cells added, removed, resized, moved
-     - 901, 233, 0, 0 (the sign-off's ``[frozen]`` figures, with the hold
-       buffers of the ECO stage), 233, 0, 0
-   * - Nets rerouted
-     - 2,253
-   * - Leaf buffers added under the new gates
-     - 12
-   * - Worst new paths at the slow corner, setup and hold
-     - Setup +0.468 ns into the reply word (``read_select[19]`` to
-       ``reply_word[14]``), +0.688 ns from the new flops, +1.144 ns into the new
-       gates' enables and +3.080 ns into the new flops. Hold at least
-       +0.471 ns
-   * - Worst new paths at the fast corner, setup and hold
-     - Setup at least +4.59 ns. Hold +0.162 ns on the scan hop between
-       two ``kept_time`` flops, +0.179 ns into the new flops, +0.406 ns into the
-       gate enables and +0.471 ns into the reply word
-
-The removed cells are release 1.2's multiplexer of the reply word and its
-repair buffers, which drove nothing once the reply word took the new one. The
-picture shows where the change sits: the new registers beside ``u_regfile`` at
-the north edge, the new multiplexer's gates spread between the registers that it
-reads, and the buffers that the repairs added.
-
-.. image:: images/change.png
+.. image:: images/spares.png
    :width: 600
-   :alt: Cells that the change added and removed, over release 1.2's layout
+   :alt: Spare cell groups over the layout, with the macro strip along the south edge
+
+Release 1.3 added the read-only register ``EVENT_TIME`` at word address 0x00C
+and raised ``ID``'s revision field to 0x02 (interface page, sections "Event
+time" and "Registers"), as a change on release 1.2's routed layout.
 
 Outline and pins
 ----------------
@@ -87,7 +64,7 @@ reserved tracks lie at y = 0.00 + k x 1.68 µm (k = 0 to 717), each 0.20 µm
 wide, 718 tracks in all. The block draws nothing on these tracks and keeps the
 wide-metal spacing (0.24 µm) from them with its grid straps. The abstract
 obstructs the rest of Metal5 shape by shape and leaves the reserved tracks open
-(abstract check, run r23: 0 of 718 tracks covered or crowded). A chip route on
+(abstract check, run r25: 0 of 718 tracks covered or crowded). A chip route on
 a reserved track must keep the kit's Metal5 width and spacing and must stay on
 the track across the whole block, since the tracks on either side are the
 block's. The chip must place the block on its own 0.42 µm Metal5 track grid, or
@@ -121,17 +98,17 @@ TopMetal2 with its own straps and vias. The macros' array supply is joined to
 ``VDD`` inside the block.
 
 The static IR drop limit is 3% of the supply on each rail, measured from the
-TopMetal1 pins. At the workload's power (54.3 mW at the typical corner) the
-block's own static drop is 2.24 mV on ``VDD`` and 2.59 mV on ``VSS``, at most
-0.22% of the 1.2 V supply (run r23), computed by the sign-off command with ideal
+TopMetal1 pins. At the workload's power (53.0 mW at the typical corner) the
+block's own static drop is 2.21 mV on ``VDD`` and 1.84 mV on ``VSS``, at most
+0.18% of the 1.2 V supply (run r25), computed by the sign-off command with ideal
 supplies on the 24 TopMetal1 pins of each net. The chip's grid up to these pins
-therefore has 2.78% of the supply left before the 3% is used up. The drop is
+therefore has 2.82% of the supply left before the 3% is used up. The drop is
 static only, and no dynamic drop was analyzed.
 
-The workload's power by the sign-off command is 54.32 mW at the typical corner,
-without glitches (run r23). The layout flow's estimate with cell delays puts the
-glitches at 14.5% of the energy, about 8.2 mW, so 62.6 mW with glitches
-(run r23, ``make power-with-glitches``), which the chip's supply budget should
+The workload's power by the sign-off command is 53.04 mW at the typical corner,
+without glitches (run r25). The layout flow's estimate with cell delays puts the
+glitches at 14.5% of the energy, about 8.0 mW, so 61.1 mW with glitches
+(run r25, ``make power-with-glitches``), which the chip's supply budget should
 allow for.
 
 Clocks
@@ -161,7 +138,7 @@ block assumes no phase relation between them. ``clk_core`` must run faster than
 absorbs only the difference in phase.
 
 The clock trees start at the clock pins. The table gives the insertion delay
-from each pin to the flops' clock pins, from the clock report of run r23
+from each pin to the flops' clock pins, from the clock report of run r25
 (``make clock-report``, with the hand-off SPEF of each corner). The port budgets
 count from the mean of these arrivals, and the Liberty views give the arrivals
 at the port registers for each corner.
@@ -172,26 +149,20 @@ at the port registers for each corner.
    * - Clock
      - Slow: insertion, spread (ns)
      - Fast: insertion, spread (ns)
-   * - ``clk_core`` flops of release 1.2
-     - 1.887 to 2.060, 0.173
-     - 0.748 to 0.821, 0.073
-   * - ``clk_core`` flops added in release 1.3
-     - 1.599 to 3.086
-     - 0.641 to 1.170
+   * - ``clk_core`` flops
+     - 1.937 to 2.113, 0.176
+     - 0.752 to 0.823, 0.071
    * - ``clk_core`` SRAM clock pins
-     - 1.723 to 1.767, 0.216 to 0.260 before the flops' mean
-     - 0.682 to 0.698, 0.089 to 0.105 before the flops' mean
+     - 1.774 to 1.877, 0.148 to 0.251 before the flops' mean
+     - 0.692 to 0.723, 0.073 to 0.104 before the flops' mean
    * - ``clk_adc``
-     - 1.275 to 1.364, 0.088
-     - 0.511 to 0.529, 0.018
+     - 1.193 to 1.265, 0.071
+     - 0.462 to 0.503, 0.041
    * - ``clk_reg``
-     - 0.699 to 0.738, 0.038
-     - 0.278 to 0.302, 0.024
+     - 0.854 to 0.899, 0.046
+     - 0.354 to 0.372, 0.018
 
-The 96 flops behind release 1.3's three new clock gates are clocked up to
-1.1 ns (slow) after the mean, because the gates hang on leaves of the
-existing tree, which the change did not balance again. Their paths meet timing
-(section "Changes in release 1.3"), and the port registers are not among them.
+The spare flops' clock pins are tied low and take no part in these figures.
 
 The SRAM clock pins are clocked ahead of the ``clk_core`` flops on purpose,
 which gives the macros' read path time and their inputs hold margin. The
@@ -202,12 +173,12 @@ Test clocks
 
 In shift (``scan_en`` and ``scan_mode`` high) the chip must drive all three
 clock pins from one test clock at up to 25 MHz, rising together at the pins.
-Five chains pass from one domain to another through lockup latches, and the
+Six chains pass from one domain to another through lockup latches, and the
 block's ``shift`` constraints time the three clocks as one clock with a common
 waveform. Every scan hop, each lockup hop and each scan port are then timed
-for setup and hold at the slow and fast corners (run r23: setup at least
-+17.37 ns at the slow corner, and hold at least +0.163 ns at ``scan_in``,
-+0.258 ns at ``scan_out`` and +0.151 ns into a lockup latch at the fast corner,
+for setup and hold at the slow and fast corners (run r25: setup at least
++17.56 ns at the slow corner, and hold at least +0.181 ns at ``scan_in``,
++0.226 ns at ``scan_out`` and +0.143 ns into a lockup latch at the fast corner,
 from ``make scan-timing``).
 
 Capture (``scan_en`` low, ``scan_mode`` high) should be clocked at the shift
@@ -313,17 +284,18 @@ interface, setup from the slow view and hold from the fast one, with ideal
 edges and with 0.174 ns edges on both the clock and the data pin. A positive
 hold requirement is the time after the clock edge at the block's clock pin for
 which the chip must keep an input stable. A negative one leaves that much room
-before the edge. The table is generated from the views of run r23 by
+before the edge. The table is generated from the views of run r25 by
 ``make doc-figures``; the slow and fast views are estimates (section
 "Hand-off views").
 
 .. include:: port_requirements.rst
 
-Chain A and the through bus need at most 0.06 ns of hold at the pins at the
-fast corner (with 0.174 ns edges), which the chip's launching flops on ``clk_adc`` meet once they are
-balanced to the block's insertion delay, as the budgets assume. The register
-port needs none. ``scan_in`` needs up to 0.45 ns, since the block's
-``clk_core`` flops are clocked about 0.8 ns after the pin at the fast corner.
+Chain A and the through bus need at most 0.03 ns of hold at the pins at the
+fast corner (with 0.174 ns edges), which the chip's launching flops on
+``clk_adc`` meet once they are balanced to the block's insertion delay, as the
+budgets assume. The register port needs none. ``scan_in`` needs up to 0.43 ns,
+since the block's ``clk_core`` flops are clocked about 0.8 ns after the pin at
+the fast corner.
 
 Through bus
 -----------
@@ -339,15 +311,16 @@ reset of the block.
 Scan
 ----
 
-The block has full scan with eight chains of about 1,000 flops, from
+The block has full scan with eight chains of about 870 flops, from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. ``scan_en`` selects shift and also opens
 every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Both are
 held low in functional mode.
 
-Each chain starts and ends on a ``clk_core`` flop. Five chains take in a
-segment of ``clk_adc`` or ``clk_reg`` flops, one chain a segment of each,
-entered and left from ``clk_core`` through a lockup latch each way, so twelve
-latches in all (run r23). The section "Test clocks" above gives how
+Each chain starts and ends on a ``clk_core`` flop. Six chains take in a
+segment of ``clk_adc`` or ``clk_reg`` flops, entered and left from ``clk_core``
+through a lockup latch each way, so twelve latches in all (run r25). The
+chains hold 869 or 870 flops each, and the 178 spare flops are in none of
+them. The section "Test clocks" above gives how
 shift and capture are to be clocked. A simulation of the final netlist shifts
 patterns through all eight chains (``make scan-sim``).
 
@@ -387,7 +360,7 @@ the sign-off reads, the SDC of each mode as one file (``messina_pac_func.sdc``
 and ``messina_pac_shift.sdc``), the yield-rules report and the report of the
 view check below. Each corner's Liberty and SPEF are written in a layout session
 of their own, so that no other corner's delays enter them. The abstract check
-runs on the LEF (run r23: 0 of 718 reserved tracks covered or crowded, no shape
+runs on the LEF (run r25: 0 of 718 reserved tracks covered or crowded, no shape
 on TopMetal2, 283 signal pins on their edges and layers).
 
 The slow and fast SPEF and Liberty views are estimates. The kit's extraction
@@ -404,7 +377,7 @@ arrival at the port registers, so a setup or hold requirement on an input
 includes the clock insertion delay. ``make views`` checks the Liberty against
 the block's flat timing at one point per interface, with the final layout,
 that corner's SPEF and the views' constraints, and fails on a difference over
-20 ps or 3%. Run r23 gave:
+20 ps or 3%. Run r25 gave:
 
 .. list-table::
    :header-rows: 1
@@ -418,53 +391,53 @@ that corner's SPEF and the views' constraints, and fails on a difference over
      - Difference (ps)
    * - Chain A input setup
      - slow
-     - ``rxa_q[3]``
-     - 0.4487
-     - 0.4484
-     - 0.3
+     - ``rxa_q[14]``
+     - 0.6394
+     - 0.6394
+     - -0.0
    * - Register input setup
      - slow
-     - ``reg_wdata[5]``
-     - 1.6090
-     - 1.6089
-     - 0.0
+     - ``reg_wdata[10]``
+     - 1.5960
+     - 1.5959
+     - 0.1
    * - Event clock to output, max
      - slow
-     - ``evt_data[8]``
-     - 3.3806
-     - 3.3761
-     - 4.4
+     - ``evt_data[29]``
+     - 3.0762
+     - 3.0757
+     - 0.5
    * - Through-bus clock to output, max
      - slow
-     - ``rxb_out[39]``
-     - 2.7327
-     - 2.7305
-     - 2.3
+     - ``rxb_out[21]``
+     - 2.5531
+     - 2.5504
+     - 2.8
    * - Chain A input hold
      - fast
-     - ``rxa_i[16]``
-     - 0.0076
-     - 0.0078
-     - -0.2
+     - ``rxa_i[10]``
+     - -0.0157
+     - -0.0157
+     - 0.1
    * - Through-bus input hold
      - fast
-     - ``rxb_in[19]``
-     - 0.0405
-     - 0.0407
-     - -0.2
+     - ``rxb_in[26]``
+     - 0.0121
+     - 0.0122
+     - -0.1
    * - Event clock to output, min
      - fast
      - ``evt_valid``
-     - 0.9536
-     - 0.9538
-     - -0.2
+     - 0.9507
+     - 0.9505
+     - 0.2
 
 The clock-to-output rows read the Liberty arc with the 5% derate that a chip-level
 session applies, late at the slow corner and early at the fast one. Before the
-derate the arcs are 3.220 ns (``evt_data[8]``), 2.603 ns (``rxb_out[39]``) and
-1.004 ns (``evt_valid``), against 3.192 ns (``evt_data[24]``), 2.603 ns and
-1.003 ns in release 1.2. The event port keeps its budget, with 1.72 ns of
-setup slack at the slow corner in the sign-off.
+derate the arcs are 2.930 ns (``evt_data[29]``), 2.432 ns (``rxb_out[21]``) and
+1.001 ns (``evt_valid``), against 3.220 ns (``evt_data[8]``), 2.603 ns
+(``rxb_out[39]``) and 1.004 ns in release 1.3. The event port keeps its budget,
+with 1.96 ns of setup slack at the slow corner in the sign-off.
 
 The fast-corner input hold requirements in the table are what the chip must
 give beyond a zero input delay at the block's clock pin. The chip meets them by

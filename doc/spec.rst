@@ -589,7 +589,8 @@ about 31,000 cells. Synthesis gave 44,750 cells at 4 bits, 35,286 at 3 and 54,06
 at RTL freeze. Release 1.0 synthesized to 35,844 cells with 7,098 flops, and
 release 1.1 to 37,419 cells with 7,379 flops (run r15), release 1.2 to
 36,887 cells with 6,855 flops (run r19), and release 1.3's RTL to 37,218 cells
-with 6,953 flops (run r23), well inside the ceiling of 62,000.
+with 6,953 flops (runs r23 and r25), well inside the ceiling of 62,000. Release
+1.4's layout adds 2,759 spare cells, which synthesis never sees.
 
 Power
 -----
@@ -805,7 +806,10 @@ cut comes from the flops and clock trees that no longer switch.
      - -5.17
 
 Release 1.3's change draws 54.32 mW, 0.13 mW more than release 1.2, and
-62.57 mW with glitches (run r23). Its 96 new gated flops are clocked only on a
+62.57 mW with glitches (run r23). Release 1.4's new layout of the same design
+draws 53.04 mW, and 61.07 mW with glitches (run r25), with shorter wires
+(3.30 m against 3.45 m) and the event time's flops on a balanced tree. The
+spares' leakage is 0.48 µW. The 96 event time flops are clocked only on a
 window's end, an event or a read of ``EVENT``.
 
 Clocks and modes
@@ -985,8 +989,10 @@ group gates to it, with the gated FIFO and bridge words and the registered
 read select, 38,138 µm² more than at RTL freeze (774,527 µm² with scan flops in
 run r15). It therefore starts at 53.47% rather than 52%. Release 1.2 removes
 524 flops from the lanes and starts at 52.05% (741,825 µm² with scan flops, run
-r19). The floorplan check holds the frozen outline and reports the starting
-utilization of the netlist that it is given.
+r19), and release 1.3's netlist starts at 52.39% (run r25's netlist). The
+spare cells of release 1.4 add 37,464 µm² at placement. The floorplan check
+holds the frozen outline and reports the starting utilization of the netlist
+that it is given.
 
 Metal5 runs east to west and is the only signal layer over a macro, because the
 macros block Metal1 to Metal4. No signal can cross a macro from north to south,
@@ -1095,7 +1101,7 @@ Chain B
      - Supplies
      - TopMetal1
 
-The picture below shows the placement of the final layout of run r19, each unit
+The picture below shows the placement of the final layout of run r25, each unit
 in its own colour, made by ``make doc-figures`` from the routed DEF. Synthesis
 leaves most gates unnamed, so the script gives such a gate the unit of the named
 cells that its nets reach. The data flow reads from the west: chain A's input
@@ -1240,8 +1246,7 @@ Metal4 pieces above its pins keep 0.42 µm too.
 Scan
 ----
 
-There are eight chains of 856 or 857 flops, balanced and stitched by
-placement. The sample slots alone hold 4 x 127 x 2 x 3 = 3,048 flops at
+There are eight chains, balanced and stitched by placement. The sample slots alone hold 4 x 127 x 2 x 3 = 3,048 flops at
 ``SAMPLE_W`` = 3. Flops are swapped to scan flops after the floorplan, and the
 chains are stitched after a first global placement. The scan ports stand in the
 RTL with ``scan_out`` tied low, and the scan netlist rewires them. Each chain
@@ -1251,11 +1256,11 @@ the chains hold 856 or 857 each. A synchronizer stage ahead of the last is
 exchanged into the chain of the stage that it feeds, for the nearest flop of
 that chain that is no synchronizer stage, so the counts stay equal.
 
-Release 1.3's engineering change adds 98 flops beside ``u_regfile`` without
-stitching the chains again. Each goes into a link of the chains that pass
-near, so three chains hold 889, 889 and 891 flops and the others 856 or 857
-(run r23), and a shift takes 891 cycles rather than 857. The flow from release 1.3's RTL, which CI
-runs through placement, stitches 6,953 flops into chains of 869 or 870.
+Release 1.3's engineering change added 98 flops beside ``u_regfile`` without
+stitching the chains again, so three of its chains held 889, 889 and 891
+flops and the others 856 or 857 (run r23). Release 1.4 lays the design out
+anew and stitches its 6,953 flops into chains of 869 or 870. The spare flops
+stay outside the chains (section "Spare cells").
 
 - Every chain starts and ends on a clk_core flop, so the scan ports are timed
   against clk_core. The flops of another domain in the chain form one segment,
@@ -1276,6 +1281,248 @@ hold in ``shift`` too, after the tree and on the global routes, and
 lockup hop at the slow and fast corners.
 
 A shift simulation runs patterns through all eight chains on the final netlist.
+
+Spare cells
+-----------
+
+Once a block's base layers are taped out, a late fix can only rewire metal and
+vias, and it needs cells that are already there. From release 1.4 the layout
+holds groups of spare cells, spread over the core, which such a fix connects
+by metal alone. Synthesis never sees them. The plan is ``flow/spare_plan.tcl``,
+which both the flow and the spare report read.
+
+Where a late change is likely
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most fixes after tape-out are small changes of control, not of the datapath,
+and they are most likely in these places, in this order:
+
+- the register file and bridge (a new field, a changed reset value, a read
+  multiplexer term, a gated register with its compare),
+- the search unit and its thresholds (an inverted condition, or a compare
+  whose operands must be swapped),
+- the sequencer (window and lane-tag decodes),
+- the event path from the search unit to ``evt_*``,
+- an odd gate in a lane's valid path, a bank's port logic or the FIFO.
+
+A change of the lanes' tree or the banks' adders would need more cells than
+spares can give, and it would need new base layers anyway. So would an
+off-by-one compare built anew: ``>`` against ``>=`` on the 16-bit thresholds
+needs an equality term, about 30 cells a lane. It can be made by swapping the
+comparator's operands and inverting its result (``a >= b`` is the inverse of
+``b > a``), where the comparator's input gates read nothing else.
+
+One group
+~~~~~~~~~
+
+The mix follows release 1.3's netlist, in which NAND2, inverters, NOR2, XOR
+and XNOR, AND-OR-invert cells and ``sg13g2_sdfrbpq_1`` make up most of the
+logic, with ``sg13g2_slgcp_1`` as the only clock gate. It also follows release
+1.3's own change, a register file change of the kind expected first, whose 228
+gates were mostly NAND3, NAND4 and A22OI (123 of them), and its hold repair,
+which took about three delay cells for each new register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell
+     - Count
+     - Why
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - The design's scan flop with reset. A register fix mostly needs more
+       than one bit, so an 8-bit register takes the flops of four groups.
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - The design's clock gate, for a new gated register
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - Hold. One adds about 0.3 ns at the fast corner, against 0.07 ns for a
+       ``buf_2``, and a new flop on a short path or on ``clk_reg``, whose hold
+       uncertainty is 0.5 ns, needs it.
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Read select
+   * - ``sg13g2_a22oi_1``, ``sg13g2_nand3_1``, ``sg13g2_nand4_1``
+     - 1 each
+     - A read multiplexer term, and the decodes of a new register address
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1 each
+     - An inverted condition, or one bit of a compare
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms, the library's commonest complex gates
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - General logic, and the AND tree of a compare
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``
+     - 2, 1
+     - Polarity fixes
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 1 each
+     - A long new wire or a fanout split, and the ``buf_4`` as the leaf
+       buffer under a spare gate
+   * - ``sg13g2_tiehi``
+     - 1
+     - A logic 1, for the reset pin of a used flop or a constant term
+   * - ``sg13g2_antennanp``
+     - 1
+     - A diode for a new wire that breaks the antenna ratio, its pin left open
+   * - ``sg13g2_tielo``
+     - 7
+     - The group's own ties, at most 8 inputs each (the Liberty's fanout limit)
+
+A group takes four rows, 65 sites (31.2 µm) wide and 15.12 µm tall, and
+420.9 µm² of cells. Each flop stands between other cells of its row with one
+free site on each side, the yield rules' padding, so that no logic cell can
+abut it.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a group's cells is tied low by one of its seven tie cells, the
+nearest with room, and every output is left unconnected. The diode's pin stays
+open. All inputs are low, so every spare holds a known state: each flop is held
+in reset with Q low, and each clock gate's output is low. The spares and their
+tie nets are ``dont_touch``, so a change must lift that from the cells and
+nets it rewires first.
+
+The spare flops stay outside the scan chains, with their clock, scan enable,
+scan input and reset tied low as well. The two choices compare as follows.
+
+- Clock power. A flop on a ``clk_core`` leaf draws about 8 µW of clock power
+  (8.15 µW for a clocked flop in run r11), so 178 spares would cost about
+  1.4 mW. That is half of what is left between power with glitches and its
+  goal.
+- Domains. A fix in ``clk_reg`` or ``clk_adc`` needs a flop of that domain.
+  A spare already on a ``clk_core`` leaf would first have to be cut from it.
+  A tied spare joins any domain's leaf net the same way, by one new wire from
+  its clock pin, on an ungated leaf that drives fewer than 8 sinks.
+- Test. A tied spare is not tested until it is used, and a fix that uses
+  one must also stitch it into a chain, again by metal: the scan input from
+  a neighbour in a chain of the same domain, the scan enable from
+  ``scan_en``'s nearest buffer, and its output into the link that it breaks.
+  The chains' coverage of the logic does not change.
+- Sign-off. Tied flops are not in the synthesized netlist, drive nothing and
+  have constant inputs, so the equivalence and RTL checks find no compare
+  point behind them, and the scan shift simulation and chain checks pass them
+  over by name, after checking that their clock and scan pins sit on their
+  group's ties.
+
+A used flop takes its domain's reset from the nearest net of that reset's
+buffer tree with room, or the group's ``tiehi`` where the register needs no
+reset. An asynchronous reset to 1 is made with an inverter at D and one at Q.
+
+The ``clk_reg`` flops sit along the north edge by the register port, and so
+do its ungated leaves. The groups at the bridge and the register port serve
+it. ``clk_adc`` leaves lie along the west edge by chain A's pins and beside
+chain B's second stage, with the groups of the field's west column and the
+input group.
+
+A spare gate drives its flops through the group's ``buf_4``, since the gate
+alone would reach the 150 ps clock slew limit with about 12 fF of wire. The
+net from the gate to the buffer is then a clock trunk, which takes the trunk
+rule and the Metal4 and Metal5 guides. The flops of one register come from as
+few groups as reach allows.
+
+A new wire that joins a spare on Metal2 or Metal3 may be about 240 µm long
+before it breaks the antenna ratio at an ``inv_1`` or ``nand2_1`` input, and
+180 µm at a clock gate's enable. A longer one climbs to the highest layer at
+its receiving end, or takes the group's diode.
+
+Number and spread
+~~~~~~~~~~~~~~~~~
+
+A fix must find a complete group close enough that its new wires stay short.
+The limit is 100 µm from the centre of any logic cell to the outline of the
+nearest complete group. That sets the number of groups: a staggered lattice
+over the field above the macro strip, six rows (137.67 µm apart, starting at
+376 µm) alternately of 10 and 11 groups at a pitch of 192.72 µm, three groups
+in the channel under each macro column (at one sixth, one half and five
+sixths of its width), and one in each gap between the columns, below and
+above the channel. Eight more groups sit where a change is most likely:
+two in the register file, one at the bridge and one at the register port, two
+in the search unit and its event path, one at the sequencer, and one beside
+the chain A input pins on the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Region
+     - Groups
+     - Note
+   * - Field above the strip
+     - 71
+     - 63 on the lattice and 8 extra
+   * - Macro strip
+     - 18
+     - 12 in the channel, 6 in the gaps
+   * - Register file and bridge
+     - 7
+     - 3 on the lattice, 4 extra, so 14 flops
+   * - Search unit and event path
+     - 6
+     - 4 on the lattice, 2 extra
+   * - Sequencer
+     - 3
+     - 2 on the lattice, 1 extra
+
+The 89 groups hold 2,759 cells and 37,464 µm², 4.3% of the standard-cell area
+(run r25). That is about twice the usual 2%, for three reasons. The macro
+strip splits the core, so the strip's channel and gaps need groups of their
+own. The flops, which a register fix cannot do without, are 30% of a group's
+area, and the delay cells, without which no new register meets hold, another
+8%. Their leakage is about 0.5 µW at the typical corner, and the power figures
+count it.
+
+A fix that needs more of one cell than a group holds takes the next groups
+too. The spare report gives, for each region, the distance from its logic
+cells to the first, second and fourth nearest group. In the register file the
+fourth group lies about 120 µm away at the median (run r25), so the wires of
+an 8-bit register fix are longer than those of a one-gate fix.
+
+Timing of a fix
+~~~~~~~~~~~~~~~
+
+One spare stage with 100 µm of wire at each end takes about 0.3 to 0.5 ns at
+the slow corner (an ``a21oi_1`` into 39 fF takes about 0.45 ns, an ``inv_1``
+about 0.24 ns). The register file holds paths with about 1.2 ns of setup
+slack at the slow corner (its counters, in the flow's final timing of run
+r25), so a fix on them can take at most two spare stages. A new flop must meet hold against
+its clock's spread and uncertainty, with the group's delay cells where the
+path is short.
+
+Placement
+~~~~~~~~~
+
+The placement stage places the groups before global placement. Each starts
+at its planned centre and takes the nearest free place, in steps of a row and
+of ten sites, that keeps clear of macros, their halos, hard blockages, the
+chain B fences and other groups. Every spare is fixed, so no later stage moves
+it, and the logic places around it. Every spare but the flops is also
+``dont_touch``, so no repair resizes, buffers or removes it. The flops are
+left free, because the tree builder stops on a ``dont_touch`` flop, and with
+their pins tied no repair has reason to touch them. The route stage's diode
+spacing and antenna resizing and the ECO stage's trunk resizing pass over
+fixed and ``dont_touch`` cells. The ties are wired after the placement stage's
+tie repair, which would otherwise replace a group's ties by one tie next to
+each input.
+
+``make spare-report`` reads the final DEF against the plan. It reports the
+groups by region and the cells by type, checks that each spare's inputs are on
+its own group's ties (at most 8 each) or open where the plan says so, its
+outputs unloaded, its flop pins as planned, its padding free and its place
+fixed, and gives the farthest logic cell from a complete group, with a picture
+of the spares over the layout. CI runs it on the placed layout, and ``make
+spare-probe`` shows it failing on a copy of that layout with one spare removed
+and one spare input left floating.
+
+Engineering changes of the first kind, in metal alone, have no flow of their
+own yet. The change flow of the section "Engineering changes" adds cells, and
+a metal-only change needs a mode of it that maps the patch's gates onto spares
+and fails rather than adding a cell.
 
 Timing budgets
 --------------
@@ -1323,74 +1570,91 @@ All budgets are at the slow corner (1.08 V, 125 °C).
    * - Register port
      - 15.625 - 8.6 - 0.5 = 6.525 ns, about 6.5 ns each way
 
-Engineering change of release 1.3
----------------------------------
+Engineering changes
+-------------------
 
-Release 1.3 adds the event time stamp as an engineering change on release 1.2's
-routed database. The release 1.2 cells stay where they are, and only the change
-is placed and routed into the free space around them, so the frozen outline,
-pins, placement and clock tree of release 1.2 carry over.
+A late change comes in one of two kinds. Once the base layers are taped out, a
+fix is made in metal alone, from the spare cells of the section "Spare cells".
+Before that, a change can add cells, and it is made on the routed database of
+the released layout, so that the released cells, pins, outline and clock tree
+stay where they are and only the change is placed and routed around them.
+Release 1.3 was made the second way, on release 1.2.
 
-The design's ``rtl/``, ``tb/`` and ``model/`` stay at release 1.2, so that make
-still rebuilds its database. The change to the RTL, the testbench and the model
-is the patch ``eco/event_time.patch``, which make applies to a copy of those
-folders in ``build/eco/source``, with a ``design.json`` that names the copies.
+The flow of the second kind takes the released commit, the SHA-256 of its final
+DEF and the change to ``rtl/``, ``tb/``, ``model/`` and ``tests/`` as a patch::
+
+    make eco-signoff ECO_BASE_COMMIT=C ECO_BASE_DEF_SHA256=S ECO_PATCH=FILE
+
 The steps are:
 
-1. Base. ``make eco-base`` extracts commit d140939 (release 1.2) from the
-   repository into ``build/eco/base`` and builds its final layout there with its
-   own make and 8 threads. The build stops unless the final DEF has release
-   1.2's SHA-256 (``f2429fe339c1f68a...``), and it fails with a message if the
-   checkout does not hold that commit.
-2. Synthesis of the patched RTL with the release's synthesis script and
+1. Base. ``make eco-base`` extracts the released commit into ``build/eco/base``
+   and builds its final layout there with its own make and 8 threads. The build
+   stops unless the final DEF has the given SHA-256, and it fails with a message
+   if the checkout does not hold that commit.
+2. Sources. ``make eco-source`` takes the base commit's own sources, applies
+   the patch to them in ``build/eco/source`` and writes a ``design.json`` that
+   names the copies.
+3. Synthesis of the patched RTL with the release's synthesis script and
    constraints. Its netlist is the sign-off's synthesized netlist.
-3. Patch. ``scripts/eco_patch.py`` pairs the new netlist's gates with release
-   1.2's synthesized netlist, starting from the registers, ports and macro pins,
-   which keep their names. A new gate is paired with an old one of the same
-   function whose inputs are paired. The unpaired gates in the fan-in cones of
-   the new registers, and of the registers whose data input is unpaired, form
-   the patch. It is written as a layout script that creates those cells,
-   connects them to the nets that the paired cells drive in the routed database,
-   and moves each changed register's data pin. Old gates left without a load are
-   then removed, with the repair buffers that fed only them.
-4. Placement. Fillers are removed and every release 1.2 cell is locked. Each new
-   cell starts at the mean position of the cells that it connects to, and the
+4. Patch. ``scripts/eco_patch.py`` pairs the new netlist's gates with the
+   base's synthesized netlist, starting from the registers, ports and macro
+   pins, which keep their names. A new gate is paired with an old one of the
+   same function whose inputs are paired. The unpaired gates in the fan-in
+   cones of the new registers, and of the registers whose data input is
+   unpaired, form the patch. It is written as a layout script that creates
+   those cells, connects them to the nets that the paired cells drive in the
+   routed database, and moves each changed register's data pin. Old gates left
+   without a load are then removed, with the repair buffers that fed only them.
+5. Placement. Fillers are removed and every base cell is locked. Each new cell
+   starts at the mean position of the cells that it connects to, and the
    detailed placer legalizes it, with the yield rules' padding, in free sites.
-5. Clock and scan. The new clock gates and ``time_kept`` join ungated
-   ``clk_core`` leaf nets near them that drive fewer than 8 sinks, and
-   ``time_select`` a leaf of the read select's gated clock with fewer than 8.
-   Each new gate drives its 32 flops through four leaf buffers, one for each
-   group of 8 flops by position, and the net from the gate to them is a clock
-   trunk, with the trunk rule and Metal4 and Metal5 guides. Other new pins join
-   the nearest net of their driver's buffer tree that has room. New flops are
-   scan flops. Each goes into a link between two ``clk_core`` flops, none of
-   them a synchronizer stage, taking the shortest chain among the links that
-   add least wire, and the chain report is written again.
-6. Routing. The changed nets lose their wires and are routed again by the
-   incremental global router and the detailed router, with the trunk guides and
-   the reserved-track obstructions of release 1.2, and antennas are repaired as
-   in the route stage. Release 1.2's own ECO stage then runs on the result:
-   hold repair on the extracted parasitics of both corners in both modes, and
-   the trunk layer and spacing checks with their reroutes. Fillers, the GDS and
-   the views follow as in the release's finish and views steps.
+6. Clock and scan. A new clock gate must not add its own delay to the tree's,
+   so its clock pin joins the net of its root's tree whose arrival, plus the
+   delay from a gate's clock pin to its flops, is closest to the mean arrival
+   of the root's flops. New flops join ungated leaf nets near them that drive
+   fewer than 8 sinks. Each new gate drives its flops through one leaf buffer
+   for each group of 8 flops by position, and the net from the gate to them is
+   a clock trunk, with the trunk rule and Metal4 and Metal5 guides. Other new
+   pins join the nearest net of their driver's buffer tree that has room. New
+   flops are scan flops. Each goes into a link between two ``clk_core``
+   flops, none of them a synchronizer stage, taking the shortest chain among
+   the links that add least wire, and the chain report is written again. A
+   change with new flops in another domain needs that step extended first.
+7. Routing. The changed nets lose their wires and are routed again by the
+   incremental global router and the detailed router, with the trunk guides
+   and the reserved-track obstructions, and antennas are repaired as in the
+   route stage. The ECO stage then runs on the result: hold repair on the
+   extracted parasitics of both corners in both modes, and the trunk layer and
+   spacing checks with their reroutes. Fillers, the GDS and the views follow
+   as in the finish and views steps.
 
-The sign-off configuration ``signoff/messina_pac_eco.toml`` has the same limits
-as release 1.2, the patched design, and a ``[frozen]`` table whose start is the
-base's final DEF. It keeps the ports, pins, pin order, outline, placement and
-clock tree. Its exceptions name each removed cell and each sink added to the
-release 1.2 clock tree, with the reason. The sign-off's equivalence check
-against the patched RTL's synthesis and its check against the patched RTL prove
-the patch.
+The change's sign-off configuration ``signoff/messina_pac_eco.toml`` has the
+release's limits, the patched design, and a ``[frozen]`` table whose start is
+the base's final DEF. It keeps the ports, pins, pin order, outline, placement
+and clock tree. Its exceptions name each removed cell and each sink added to
+the base's clock tree, with the reason, and ``make eco-exceptions`` writes them
+from the change stage's report. ``make eco-signoff`` checks that they are
+those of the change just built before it signs off. The sign-off's equivalence
+check against the patched RTL's synthesis and its check against the patched RTL
+prove the patch. Once a change is released, its patch is folded into the
+sources, so that they always hold the design that ships.
 
-Run r23 gave these figures. The patch holds 101 registers (98 flops and 3 clock
-gates) and 228 gates of the new synthesis, and it moves the data pins of the 32
+Release 1.3 was the last change made this way. Its patch added ``EVENT_TIME``
+on release 1.2 (commit d140939, final DEF ``f2429fe339c1f68a...``), and run r23
+gave these figures. The patch held 101 registers (98 flops and 3 clock gates)
+and 228 gates of the new synthesis, and it moved the data pins of the 32
 reply-word registers. Sweeping removed 233 cells of release 1.2, its old
-reply-word multiplexer with the repair buffers that served it. The change stage
-added 264 buffers in its repairs and 12 leaf buffers, and release 1.2's ECO
-stage added the hold buffers, so the sign-off counts 901 cells added, 233
-removed, none resized or moved, and 2,253 nets routed again. The worst setup
-path is now the reply word's multiplexer, +0.468 ns at the slow corner, where
-release 1.2's worst was the first tree stage at +1.051 ns. The 96 flops behind
-the new gates are clocked up to 1.1 ns after the tree's mean at the slow corner,
-because the gates hang on leaves of a tree that the change did not balance
-again, and hold repair absorbed the difference on their short paths.
+reply-word multiplexer with the repair buffers that served it. The sign-off
+counted 901 cells added, 233 removed, none resized or moved, and 2,253 nets
+routed again. At that time the new gates joined leaf nets, so the 96 flops
+behind them were clocked up to 1.1 ns after the tree's mean at the slow corner,
+and the ECO stage added about 300 hold cells to the change. Step 6 now taps
+each new gate higher in the tree for that reason (design review, finding J2).
+The picture shows release 1.3's change over release 1.2's layout: the new
+registers beside ``u_regfile`` at the north edge, the new multiplexer's gates
+spread between the registers that it reads, and the buffers that the repairs
+added.
+
+.. image:: images/change.png
+   :width: 600
+   :alt: Cells that release 1.3's change added and removed, over release 1.2's layout

@@ -269,6 +269,17 @@ the workload run at the typical corner.
      - 0
      - 850,411
      - 54.32 (62.57 with glitches)
+   * - `r25 <r25_release_1_4.rst>`_
+     - 5f19fb6
+     - release 1.4: sign-off PASS with ``--record`` from a fresh clone, views
+       built, own checks and spare report pass
+     - 1.133
+     - 0
+     - 0.138
+     - 0
+     - 0
+     - 881,325 (37,464 of spares)
+     - 53.04 (61.07 with glitches)
    * - `r26 <r26_change_tap_rule.rst>`_
      - ec3e124 and the tap rule
      - release 1.3's change made again, its clock gates tapped by arrival:

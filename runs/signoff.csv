@@ -1,18 +1,18 @@
 name,figure,value
 messina_pac,bench_sample_rate_msps,499.25
-messina_pac,cell_area_um2,837703
+messina_pac,cell_area_um2,881325
 messina_pac,core_area_um2,2.30929e+06
 messina_pac,die_area_um2,2.32617e+06
-messina_pac,excepted_endpoints,1724
+messina_pac,excepted_endpoints,1918
 messina_pac,exceptions,14
-messina_pac,hold_slack_ns,0.131673
+messina_pac,hold_slack_ns,0.137985
 messina_pac,max_delays_ns,7.142
 messina_pac,period_ns,7.142
-messina_pac,power_mw,54.1933
-messina_pac,setup_slack_ns,1.05142
-messina_pac,synth_cells,36887
-messina_pac,timed_endpoints,30841
-messina_pac,wire_length_um,3.37654e+06
+messina_pac,power_mw,53.0425
+messina_pac,setup_slack_ns,1.13336
+messina_pac,synth_cells,37218
+messina_pac,timed_endpoints,31433
+messina_pac,wire_length_um,3.29744e+06
 messina_pac_eco,bench_sample_rate_msps,499.25
 messina_pac_eco,cell_area_um2,850411
 messina_pac_eco,core_area_um2,2.30929e+06

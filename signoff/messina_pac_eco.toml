@@ -1,4 +1,6 @@
-# Release 1.3: the event time stamp as an engineering change on release 1.2's routed layout
+# An engineering change on a released layout (make eco-signoff). The [frozen] exceptions are
+# those of the last change made, release 1.3's on release 1.2, until make eco-exceptions writes
+# those of the change at hand.
 include = "signoff/messina_pac.limits.toml"
 design = "build/eco/source/design.json"
 
