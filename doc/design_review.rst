@@ -550,8 +550,8 @@ selected by ``+test=NAME``.
      - medium
      - One more group at the register port, and the specification says which
        groups serve ``clk_reg`` and ``clk_adc``.
-     - ``make spare-report`` (regions) in run r25. The report gives no table
-       by clock domain
+     - ``make spare-report`` (regions, and the ``clock_reach`` check with its
+       table by clock, which fails when no group reaches a clock's leaves)
    * - K8
      - A new wire longer than about 240 µm below the joining layer breaks the
        antenna ratio at a spare's input, and the flow's cures (diodes, larger

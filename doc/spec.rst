@@ -1418,7 +1418,10 @@ The ``clk_reg`` flops sit along the north edge by the register port, and so
 do its ungated leaves. The groups at the bridge and the register port serve
 it. ``clk_adc`` leaves lie along the west edge by chain A's pins and beside
 chain B's second stage, with the groups of the field's west column and the
-input group.
+input group. The spare report lists, for each clock, the complete groups
+within 100 µm of an ungated leaf with fewer than 8 sinks. On run r25's layout
+they are 43 for ``clk_core``, 11 for ``clk_adc`` and 5 for ``clk_reg``, so a
+``clk_reg`` fix can take up to 10 spare flops.
 
 A spare gate drives its flops through the group's ``buf_4``, since the gate
 alone would reach the 150 ps clock slew limit with about 12 fF of wire. The
@@ -1514,8 +1517,9 @@ each input.
 groups by region and the cells by type, checks that each spare's inputs are on
 its own group's ties (at most 8 each) or open where the plan says so, its
 outputs unloaded, its flop pins as planned, its padding free and its place
-fixed, and gives the farthest logic cell from a complete group, with a picture
-of the spares over the layout. CI runs it on the placed layout, and ``make
+fixed, gives the farthest logic cell from a complete group and the groups
+within reach of each clock's leaves, with a picture of the spares over the
+layout. CI runs it on the placed layout, and ``make
 spare-probe`` shows it failing on a copy of that layout with one spare removed
 and one spare input left floating.
 

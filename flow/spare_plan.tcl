@@ -60,3 +60,7 @@ set spare_regions {
 
 # No logic cell's centre lies farther than this from the outline of a complete group (um)
 set spare_reach 100.0
+
+# Clocks whose ungated leaf nets with fewer sinks than this a used spare flop may join
+set spare_clocks {clk_core clk_adc clk_reg}
+set spare_clock_fanout 8

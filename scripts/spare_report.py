@@ -19,7 +19,8 @@ SUPPLY_USES = ("POWER", "GROUND")
 MICROWATTS = {"W": 1e6, "mW": 1e3, "uW": 1.0, "nW": 1e-3, "pW": 1e-6, "fW": 1e-9}
 LISTED = 4
 CHECKS = ["groups", "incomplete_groups", "regions", "cell_types", "untied_inputs", "tie_fanout",
-          "unloaded_outputs", "flop_pins", "padding", "fixed", "reach"]
+          "unloaded_outputs", "flop_pins", "padding", "fixed", "reach", "clock_reach"]
+CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
 
 
 class FormatError(Exception):
@@ -121,6 +122,8 @@ class Plan:
             self.fanout = int(values["spare_tie_fanout"])
             self.reach = float(values["spare_reach"])
             self.open_inputs = set(tcl_words(values.get("spare_open_inputs", "")))
+            self.clocks = tcl_words(values.get("spare_clocks", ""))
+            self.clock_fanout = int(values.get("spare_clock_fanout", "0"))
 
             # Cells of one group over all its rows
             self.per_group = Counter()
@@ -950,6 +953,82 @@ class Spares:
         self.report.tables.append(("Reach of the nearest groups, median / worst in um",
                                    table(["Region", "Logic cells", "1st group", "2nd group", "4th group"], rows)))
         return distance <= self.plan.reach, figures, []
+
+    # A used spare flop joins an ungated leaf net of its clock that has room. For each clock,
+    # the complete groups within reach of such a leaf.
+    def check_clock_reach(self):
+        self.report.need("plan", "def", "COMPONENTS", "NETS", "UNITS", "masters", "places")
+        if not self.plan.clocks or self.plan.clock_fanout <= 0:
+            raise CannotRun("the plan sets no spare_clocks or spare_clock_fanout")
+        complete = [group for group in self.group_names if self.complete[group]]
+        if not complete:
+            raise CannotRun("no complete spare group")
+        boxes = [(group, self.group_box(group)) for group in complete]
+        flops_per_group = sum(count for master, count in self.plan.per_group.items()
+                              if master in self.masters and self.is_flop(self.masters[master]))
+        limit = self.plan.reach * self.layout.units
+        pin_nets = defaultdict(list)
+        for net, pins in self.layout.nets.items():
+            for instance, pin in pins:
+                if instance == "PIN":
+                    pin_nets[pin].append(net)
+        rows = []
+        faults = []
+        counts = []
+        for clock in self.plan.clocks:
+            roots = pin_nets.get(clock, [])
+            if not roots:
+                raise CannotRun(f"no net on the pin {clock}")
+            seen = set(roots)
+            queue = list(roots)
+            leaves = []
+            while queue:
+                net = queue.pop()
+                loads = []
+                flop_loads = 0
+                for instance, pin in self.layout.nets[net]:
+                    component = self.layout.components.get(instance)
+                    if component is None or component.master not in self.masters:
+                        continue
+                    master = self.masters[component.master]
+                    if pin not in master.inputs():
+                        continue
+                    loads.append(component)
+                    if CLOCK_BUFFER.match(master.name):
+                        for output in master.outputs():
+                            after = self.layout.pin_net.get((instance, output))
+                            if after is not None and after not in seen:
+                                seen.add(after)
+                                queue.append(after)
+                    elif self.is_flop(master) and pin == "CLK" and instance not in self.group_of:
+                        flop_loads += 1
+                if flop_loads and len(loads) < self.plan.clock_fanout:
+                    leaves.append(loads)
+            points = []
+            for loads in leaves:
+                for component in loads:
+                    x1, y1, x2, y2 = self.box(component)
+                    points.append(((x1 + x2) / 2, (y1 + y2) / 2))
+            reach = []
+            for group, (gx1, gy1, gx2, gy2) in boxes:
+                best = min((math.hypot(max(gx1 - x, 0, x - gx2), max(gy1 - y, 0, y - gy2))
+                            for x, y in points), default=math.inf)
+                if best <= limit:
+                    reach.append((best, group))
+            reach.sort()
+            nearest = ", ".join(f"{group} {self.um(distance):.0f}" for distance, group in reach[:4])
+            rows.append([clock, str(len(leaves)), str(len(reach)), str(len(reach) * flops_per_group),
+                         nearest or "none"])
+            counts.append(f"{clock} {len(reach)}")
+            if not reach:
+                faults.append(f"no complete group within {self.plan.reach:.1f} um of an ungated {clock} leaf with room")
+        self.report.tables.append((f"Groups within {self.plan.reach:.0f} um of an ungated clock leaf with "
+                                   f"fewer than {self.plan.clock_fanout} sinks", table(
+            ["Clock", "Leaves with room", "Groups", "Spare flops", "Nearest groups (um)"], rows)))
+        figures = f"groups within {self.plan.reach:.1f} um of an ungated leaf with room: {', '.join(counts)}"
+        if faults:
+            return False, f"{figures}: {listed(faults)}", faults
+        return True, figures, []
 
     def check_leakage(self, liberty):
         self.report.need("plan", "def", "COMPONENTS", "liberty")
