@@ -291,6 +291,17 @@ the workload run at the typical corner.
      - 0
      -
      -
+   * - `r27 <r27_release_1_4_handoff.rst>`_
+     - 1908db9
+     - release 1.4: sign-off PASS with ``--release`` from a fresh clone, same
+       DEF as r25, ``frozen`` and record checks passed, own checks pass
+     - 1.133
+     - 0
+     - 0.138
+     - 0
+     - 0
+     - 881,325 (37,464 of spares)
+     - 53.04 (61.07 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
