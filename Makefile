@@ -380,12 +380,12 @@ spare-report: $(FINAL)
 
 spare-report-place: $(BUILD)/4_place.def
 	@mkdir -p $(BUILD)/reports
-	$(SPARE_REPORT) --def $< --report $(BUILD)/reports/spares_place.rpt
+	$(SPARE_REPORT) --placed --def $< --report $(BUILD)/reports/spares_place.rpt
 
 spare-probe: $(BUILD)/4_place.def
 	@mkdir -p $(PROBE_DIR)
 	python3 tests/spares/spare_probe_def.py $< $(PROBE_DIR)/spare_probe.def
-	@if $(SPARE_REPORT) --def $(PROBE_DIR)/spare_probe.def --report $(PROBE_DIR)/spares.rpt \
+	@if $(SPARE_REPORT) --placed --def $(PROBE_DIR)/spare_probe.def --report $(PROBE_DIR)/spares.rpt \
 	    > $(PROBE_DIR)/spare_probe.out 2>&1; then \
 	  echo "spare-probe: the report passed a layout with a spare removed and an input floating"; exit 1; fi
 	@grep "^SPARES FAIL\|^FAIL" $(PROBE_DIR)/spare_probe.out | head -6

@@ -1519,9 +1519,10 @@ its own group's ties (at most 8 each) or open where the plan says so, its
 outputs unloaded, its flop pins as planned, its padding free and its place
 fixed, gives the farthest logic cell from a complete group and the groups
 within reach of each clock's leaves, with a picture of the spares over the
-layout. CI runs it on the placed layout, and ``make
-spare-probe`` shows it failing on a copy of that layout with one spare removed
-and one spare input left floating.
+layout. CI runs it on the placed layout, where the clock check cannot run
+before the tree is built and is reported as not run, and ``make spare-probe``
+shows it failing on a copy of that layout with one spare removed and one spare
+input left floating.
 
 Engineering changes of the first kind, in metal alone, have no flow of their
 own yet. The change flow of the section "Engineering changes" adds cells, and

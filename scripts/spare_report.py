@@ -1208,6 +1208,8 @@ def main():
     parser.add_argument("--liberty", help="typical Liberty of the cells, for the leakage")
     parser.add_argument("--yield-rules", help="yield rules, by default yield_rules.tcl beside the plan")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--placed", action="store_true",
+                        help="a placed layout, before the clock tree, so clock_reach is not run")
     args = parser.parse_args()
     start = time.time()
     report = Report()
@@ -1249,6 +1251,9 @@ def main():
 
     report.emit(f"spare_report: {args.def_file} against {args.plan}")
     names = CHECKS + ["leakage"] if args.liberty else CHECKS
+    if args.placed:
+        names = [name for name in names if name != "clock_reach"]
+        report.emit("NOT RUN clock_reach: the layout is placed, and its clock tree is not built yet")
     spares = None
     if plan is None:
         for name in names:
