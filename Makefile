@@ -33,7 +33,8 @@ include tools/tools.mk
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
-        frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe
+        frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
+        metal-change metal-source metal-synth metal-signoff metal-change-probe
 
 all: finish
 
@@ -60,7 +61,7 @@ synth: $(SYNTH_DIR)/synth.v
 # Layout stages, each from the checkpoint of the one before
 STAGES := floorplan pdn place cts route eco finish
 STAGE_SCRIPTS := $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGES)))
-FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) $(FLOW_DIR)/change.tcl,$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)) $(LAYOUT_HOOK_FILES)
+FLOW_COMMON := $(filter-out $(STAGE_SCRIPTS) $(FLOW_DIR)/change.tcl $(FLOW_DIR)/metal_change.tcl,$(wildcard $(FLOW_DIR)/*.tcl $(FLOW_DIR)/*.py)) $(LAYOUT_HOOK_FILES)
 LAYOUT_ENV = FLOW_BUILD=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS)
 
 # A stage that ends without error must still have written every file it owes
@@ -497,4 +498,82 @@ eco-figures:
 # The [frozen] exceptions of the change's sign-off configuration, from the change stage's report
 eco-exceptions:
 	python3 scripts/frozen_exceptions.py $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
+
+# Metal-only change on a released layout
+# The change file rewires free spare cells of a routed final database with the commands of
+# flow/metal_change.tcl, the touched nets are routed again, and the change fails rather than
+# add, remove, resize or move a cell. The RTL change that the spares make is a patch on a copy
+# of the sources, as for an engineering change:
+#   make metal-signoff METAL_START=FOLDER METAL_CHANGE=FILE METAL_PATCH=FILE
+# FOLDER holds the release's final.odb and final.def, such as build/messina_pac/final after
+# make finish at the release's commit.
+METAL := build/metal
+METAL_SOURCE := $(METAL)/source
+METAL_BUILD := $(METAL)/$(DESIGN)
+METAL_CONFIG := signoff/$(DESIGN)_metal.toml
+METAL_FINAL := $(addprefix $(METAL_BUILD)/final/final.,odb def v gds)
+METAL_START ?=
+METAL_CHANGE ?=
+METAL_PATCH ?=
+METAL_LAYOUT_ENV = FLOW_BUILD=$(METAL_BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS)
+
+# The bench, coverage and mutants groups judge the sources against the unchanged model, so
+# they fail on a deliberate change of function until the model and bench follow it.
+METAL_SIGNOFF_ARGS ?= --only frozen,equiv,rtl,structure,lvs,drc,routing,antenna,slack,clocks,electrical
+
+metal_parameters = @test -n "$(METAL_START)" -a -n "$(METAL_CHANGE)" || \
+  { echo "METAL-CHANGE FAIL: give METAL_START and METAL_CHANGE"; exit 1; }
+
+# The change and the finish stage on it, which writes the netlist, DEF and merged GDS
+$(eval $(call stamp_rule,$(METAL_BUILD)/stamps/metal_change.sha,$(FLOW_DIR)/metal_change.tcl $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(SDC_ALL) $(METAL_CHANGE) $(METAL_START)/final.odb,$(TOOL_VERSIONS)))
+
+$(METAL_FINAL) &: $(METAL_BUILD)/stamps/metal_change.sha
+	rm -rf $(METAL_BUILD)/final $(METAL_BUILD)/6_eco.odb $(METAL_BUILD)/6_eco.def
+	mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports
+	$(METAL_LAYOUT_ENV) METAL_START=$(METAL_START) METAL_CHANGE=$(METAL_CHANGE) \
+	  $(LAYOUT) -log $(METAL_BUILD)/logs/metal_change.log $(FLOW_DIR)/metal_change.tcl
+	$(METAL_LAYOUT_ENV) $(LAYOUT) -log $(METAL_BUILD)/logs/finish.log $(FLOW_DIR)/finish.tcl
+	@$(call written,$(METAL_FINAL))
+
+metal-change:
+	$(metal_parameters)
+	$(MAKE) --no-print-directory $(METAL_FINAL)
+	$(METAL_LAYOUT_ENV) $(LAYOUT) -log $(METAL_BUILD)/logs/yield_report.log scripts/yield_report.tcl
+	$(SPARE_REPORT) --def $(METAL_BUILD)/final/final.def --used $(METAL_BUILD)/reports/metal_change.rpt \
+	  --report $(METAL_BUILD)/reports/spares.rpt
+
+# Sources: the checkout's, which built the start, with the patch on a copy
+metal-source:
+	@test -n "$(METAL_PATCH)" || { echo "METAL-CHANGE FAIL: give METAL_PATCH"; exit 1; }
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)
+	cp --parents design.json $(RTL) $(BENCH_FILES) $(METAL_SOURCE)/
+	patch -p1 -s -d $(METAL_SOURCE) --no-backup-if-mismatch < $(METAL_PATCH)
+	python3 scripts/eco_source.py $(METAL_SOURCE)
+
+metal-synth: metal-source
+	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) SYNTH_DIR=$(METAL_BUILD)/synth \
+	  RTL="$(addprefix $(METAL_SOURCE)/,$(RTL))" synth
+
+# The change on two bad change files: one asks for a master that no spare group holds, and
+# one makes a new cell. Each must fail before anything is routed.
+METAL_PROBE := $(PROBE_DIR)/metal_change
+metal_probe_run = FLOW_BUILD=$(METAL_PROBE)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS) \
+  METAL_START=$(METAL_START) METAL_CHANGE=tests/metal_change/$(1).tcl \
+  $(LAYOUT) -log $(METAL_PROBE)/$(1).log $(FLOW_DIR)/metal_change.tcl > $(METAL_PROBE)/$(1).out 2>&1
+
+metal-change-probe:
+	@test -n "$(METAL_START)" || { echo "metal-change-probe: give METAL_START"; exit 1; }
+	@mkdir -p $(METAL_PROBE)
+	@if $(call metal_probe_run,no_spare_master); then \
+	  echo "metal-change-probe: the change passed a master that no group holds"; exit 1; fi
+	@if $(call metal_probe_run,new_cell); then \
+	  echo "metal-change-probe: the change passed a new cell"; exit 1; fi
+	@grep -h "^METAL-CHANGE-ERROR" $(METAL_PROBE)/no_spare_master.out $(METAL_PROBE)/new_cell.out
+	@grep -q "^METAL-CHANGE-ERROR: no complete spare group holds a free sg13g2_mux4_1" $(METAL_PROBE)/no_spare_master.out
+	@grep -q "^METAL-CHANGE-ERROR: 1 cells added: pass_lane0_inverter" $(METAL_PROBE)/new_cell.out
+	@echo "metal-change-probe: the change fails the missing master and the new cell"
+
+metal-signoff: metal-change metal-synth
+	signoff run $(METAL_CONFIG) -j $(THREADS) -D release=$(METAL_START) $(METAL_SIGNOFF_ARGS) --out $(METAL_BUILD)/signoff
 endif

@@ -499,14 +499,14 @@ selected by ``+test=NAME``.
        buffers, diodes, fill, the ECO stage's hold repair), and no sign-off
        configuration keeps the base layers.
      - high
-     - Open. A metal-only mode of the change stage must map the patch's gates
-       onto free spares of the nearest complete groups, lift ``dont_touch``
-       from them and their tie nets, reroute only the touched nets and fail
-       rather than add a cell, with a configuration whose ``[frozen]`` table
-       keeps the base layers.
-     - Not yet run. The test is a change of an inverted condition in the
-       search unit on release 1.4's database, with 0 cells added, removed,
-       resized or moved
+     - A metal-only flow (``flow/metal_change.tcl``, ``make metal-signoff``)
+       takes free spares of the nearest complete groups through a change file,
+       lifts ``dont_touch`` from them and their tie nets while it rewires,
+       reroutes only the touched nets and fails rather than add a cell. Its
+       configuration's ``[frozen]`` table keeps the base layers.
+     - Run r28: lane 0's pass condition in the search unit inverted on release
+       1.4's database, with 0 cells added, removed, resized or moved. ``make
+       metal-change-probe`` (a master that no group holds, a new cell)
    * - K2
      - A group had no delay cell, so hold could not be repaired in metal. A
        ``buf_2`` adds about 0.07 ns at the fast corner, a new ``clk_reg``

@@ -1524,10 +1524,8 @@ before the tree is built and is reported as not run, and ``make spare-probe``
 shows it failing on a copy of that layout with one spare removed and one spare
 input left floating.
 
-Engineering changes of the first kind, in metal alone, have no flow of their
-own yet. The change flow of the section "Engineering changes" adds cells, and
-a metal-only change needs a mode of it that maps the patch's gates onto spares
-and fails rather than adding a cell.
+A change in metal alone uses the spares through the metal-only flow of the
+section "Engineering changes".
 
 Timing budgets
 --------------
@@ -1644,9 +1642,71 @@ check against the patched RTL's synthesis and its check against the patched RTL
 prove the patch. Once a change is released, its patch is folded into the
 sources, so that they always hold the design that ships.
 
-Release 1.3 was the last change made this way. Its patch added ``EVENT_TIME``
-on release 1.2 (commit d140939, final DEF ``f2429fe339c1f68a...``), and run r23
-gave these figures. The patch held 101 registers (98 flops and 3 clock gates)
+Changes in metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A change in metal alone starts from the released final database and a change
+file, a short Tcl script that maps the RTL change onto spares by hand. The RTL
+change is a patch, as above::
+
+    make metal-signoff METAL_START=FOLDER METAL_CHANGE=FILE METAL_PATCH=FILE
+
+The folder holds the release's ``final.odb`` and ``final.def``, as ``make
+finish`` builds them at the release's commit, and the patch applies to that
+commit's sources. ``flow/metal_change.tcl`` opens the database and sources the
+change file, which has these commands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - Effect
+   * - ``spare MASTER TARGET``
+     - Takes the free spare of ``MASTER`` in the complete group nearest to
+       ``TARGET``, an instance or a point ``{x y}`` in µm, and returns its
+       name. A spare is free while its inputs are on its group's tie nets
+       (the diode's pin on none) and its outputs drive nothing.
+   * - ``spare_connect SPARE PIN NET``
+     - Moves an input of a taken spare from its tie net, or its open output,
+       to ``NET``
+   * - ``pin_move INSTANCE PIN NET``
+     - Moves a pin of a placed cell to ``NET``
+   * - ``pin_net INSTANCE PIN``
+     - Returns the net of a pin
+   * - ``new_net NAME``
+     - Makes an empty net, for a spare's output
+
+Each rewiring lifts ``dont_touch`` from the cell and both nets and sets it again
+afterwards. The flow then removes the wires of the touched nets and routes them
+again with the incremental global router and the detailed router, keeping the
+clock trunks' rule, layers and guides and the reserved-track obstructions. Fill
+stays where it is. The flow fails if no complete group has a free spare of the
+master asked for, if any cell is added, removed, resized or moved or a filler
+changes, if a touched net has no driver or two, and on any router violation or
+antenna. It never adds a diode, since that is a base-layer change. A new net
+that breaks the antenna ratio takes the group's ``sg13g2_antennanp`` through
+``spare_connect`` instead. The finish stage then writes the database, DEF,
+netlist and GDS, and the yield-rules report runs on the result. A change that
+uses a spare flop must also join its clock, reset and scan pins itself, as the
+section "Spare cells" describes.
+
+``signoff/messina_pac_metal.toml`` has the release's limits and the patched
+design. Its ``[frozen]`` table keeps the start's base layers, ports, pins, pin
+order and outline, so the sign-off counts every cell added, removed, resized
+or moved. ``make metal-signoff`` runs only the groups that judge the layout and
+the logic (frozen, equivalence, RTL, structure, LVS, DRC, routing, antennas,
+slack, clocks and electrical), because the bench and model still hold the
+released function until the change is folded into them. ``make metal-change``
+also runs the spare report on the result, with the change's list of the spares
+that it used, whose pins the report leaves to the change. ``make
+metal-change-probe`` shows the flow failing on a master that no group holds and
+on a change file that makes a cell. Run r28 made an inverted pass condition in
+the search unit this way.
+
+Release 1.3 was the last change made with the flow that adds cells. Its patch
+added ``EVENT_TIME`` on release 1.2 (commit d140939, final DEF
+``f2429fe339c1f68a...``), and run r23 gave these figures. The patch held 101 registers (98 flops and 3 clock gates)
 and 228 gates of the new synthesis, and it moved the data pins of the 32
 reply-word registers. Sweeping removed 233 cells of release 1.2, its old
 reply-word multiplexer with the repair buffers that served it. The sign-off

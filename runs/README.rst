@@ -302,6 +302,18 @@ the workload run at the typical corner.
      - 0
      - 881,325 (37,464 of spares)
      - 53.04 (61.07 with glitches)
+   * - `r28 <r28_metal_change_dry_run.rst>`_
+     - ab9c928 and the metal-only mode
+     - a metal-only change on release 1.4 (lane 0's pass condition inverted by
+       a spare): sign-off of layout and logic passes, 0 cells added, removed,
+       resized or moved
+     - 1.133
+     - 0
+     - 0.138
+     - 0
+     - 0
+     - 881,325 (37,464 of spares)
+     -
 
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.

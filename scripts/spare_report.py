@@ -489,8 +489,9 @@ def table(header, rows):
 
 
 class Spares:
-    def __init__(self, report, plan, masters, layout, padding):
+    def __init__(self, report, plan, masters, layout, padding, used=()):
         self.report = report
+        self.used = set(used)
         self.plan = plan
         self.masters = masters
         self.layout = layout
@@ -587,6 +588,12 @@ class Spares:
             for component in self.groups[group]:
                 if component.name not in self.ties:
                     yield group, component
+
+    # Spares that a metal-only change has used are wired by the change, not by the plan
+    def free_non_ties(self):
+        for group, component in self.non_ties():
+            if component.name not in self.used:
+                yield group, component
 
     def need_spares(self):
         if not self.groups:
@@ -698,7 +705,7 @@ class Spares:
         checked = 0
         opened = 0
         faults = []
-        for group, component in self.non_ties():
+        for group, component in self.free_non_ties():
             for pin in self.masters[component.master].inputs():
                 # Inputs that the plan leaves open must be on no net
                 if component.master in self.plan.open_inputs:
@@ -757,7 +764,7 @@ class Spares:
         self.need_spares()
         checked = 0
         faults = []
-        for group, component in self.non_ties():
+        for group, component in self.free_non_ties():
             for pin in self.masters[component.master].outputs():
                 checked += 1
                 net, loads = self.loads(component.name, pin)
@@ -774,7 +781,7 @@ class Spares:
                       if master in self.masters and self.is_flop(self.masters[master]))
         flops = 0
         faults = []
-        for group, component in self.non_ties():
+        for group, component in self.free_non_ties():
             master = self.masters[component.master]
             if not self.is_flop(master):
                 continue
@@ -1208,6 +1215,7 @@ def main():
     parser.add_argument("--liberty", help="typical Liberty of the cells, for the leakage")
     parser.add_argument("--yield-rules", help="yield rules, by default yield_rules.tcl beside the plan")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--used", help="report of a metal-only change, whose 'spare NAME' lines name the spares it used")
     parser.add_argument("--placed", action="store_true",
                         help="a placed layout, before the clock tree, so clock_reach is not run")
     args = parser.parse_args()
@@ -1249,7 +1257,18 @@ def main():
         except (OSError, FormatError) as error:
             report.problems["liberty"].append(str(error))
 
+    used = []
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                used = [line.split()[1] for line in handle if line.startswith("spare ") and len(line.split()) > 1]
+        except OSError as error:
+            report.problems["plan"].append(f"{args.used}: {error}")
+
     report.emit(f"spare_report: {args.def_file} against {args.plan}")
+    if args.used:
+        report.emit(f"USED {len(used)} spares wired by the change, their pins not checked against the plan: "
+                    f"{' '.join(used) or 'none'}")
     names = CHECKS + ["leakage"] if args.liberty else CHECKS
     if args.placed:
         names = [name for name in names if name != "clock_reach"]
@@ -1259,7 +1278,7 @@ def main():
         for name in names:
             report.run(name, lambda: report.need("plan"))
     else:
-        spares = Spares(report, plan, masters, layout, padding)
+        spares = Spares(report, plan, masters, layout, padding, used)
         for name in names:
             if name == "leakage":
                 report.run(name, lambda: spares.check_leakage(liberty))
