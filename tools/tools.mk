@@ -51,6 +51,10 @@ xcheck_simulate = $(CHECK_SIM) --top xcheck_tb $(XCHECK_BENCH) $(1) +label=$(2)
 LAYOUT_HOOK_FILES := tools/hooks/route_trunks.tcl tools/hooks/cts_tree.tcl
 LAYOUT_HOOKS = ROUTE_HOOK=$(abspath tools/hooks/route_trunks.tcl) CTS_HOOK=$(abspath tools/hooks/cts_tree.tcl)
 
+# Per-net layers of a change in metal alone
+METAL_LAYER_HOOK_FILE := tools/hooks/metal_change_layers.tcl
+METAL_LAYER_HOOK = METAL_LAYER_HOOK=$(abspath $(METAL_LAYER_HOOK_FILE))
+
 # Port VCD of the workload run and power estimates of a layout stage
 # The estimates do not make their stage's database, so that they never start a layout
 # run. A missing database fails them.
