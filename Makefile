@@ -34,7 +34,7 @@ include tools/tools.mk
         power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
-        metal-change metal-source metal-synth metal-signoff metal-change-probe
+        metal-base metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-change-probe
 
 all: finish
 
@@ -93,8 +93,22 @@ else
 $(BUILD)/6_route.odb:
 	@echo "$@ comes from the change stage: run make eco-change"; exit 1
 endif
+# In the layout of a change in metal alone, the final layout is the change on the released
+# final database (METAL_START), followed by the finish stage
+METAL_LAYOUT ?=
+ifeq ($(METAL_LAYOUT),)
 $(eval $(call layout_rule,eco,$(BUILD)/6_eco.odb $(BUILD)/6_eco.def,$(BUILD)/6_route.odb scripts/trunk_spacing.tcl))
 $(eval $(call layout_rule,finish,$(FINAL),$(BUILD)/6_eco.odb))
+else
+$(eval $(call stamp_rule,$(STAMPS)/metal_change.sha,$(FLOW_DIR)/metal_change.tcl $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(SDC_ALL) $(METAL_LAYER_HOOK_FILE) $(METAL_CHANGE) $(METAL_START)/final.def $(METAL_CHAINS),$(TOOL_VERSIONS)))
+
+$(FINAL) &: $(STAMPS)/metal_change.sha | $(LOGS)
+	rm -rf $(BUILD)/final $(BUILD)/6_eco.odb $(BUILD)/6_eco.def
+	$(LAYOUT_ENV) $(METAL_LAYER_HOOK) METAL_START=$(METAL_START) METAL_CHANGE=$(METAL_CHANGE) METAL_CHAINS=$(METAL_CHAINS) \
+	  $(call layout_run,metal_change,$(FLOW_DIR)/metal_change.tcl)
+	$(LAYOUT_ENV) $(call layout_stage,finish)
+	@$(call written,$(FINAL))
+endif
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -278,16 +292,15 @@ bench:
 sim:
 	$(SIMULATE)
 
-# Continuous integration runs the bench, the wrap test and the flow through placement, with
-# the spare cells' report on the placed layout and its probe. The steps run in this order, and
-# the first failure ends the run.
+# Continuous integration runs the bench, mutants and wrap test of release 1.5's patched copy,
+# and release 1.4's flow through placement, with the spare cells' report on the placed layout
+# and its probe. The steps run in this order, and the first failure ends the run.
 .NOTPARALLEL: ci
-ci: bench event-time-wrap place place-check spare-report-place spare-probe equivalence early floorplan-check
+ci: metal-ci place place-check spare-report-place spare-probe equivalence early floorplan-check
 
-# Full sign-off: the layout, the start that [frozen] compares it with, the sign-off and the
-# project's own checks
-signoff: frozen-start
-	$(MAKE) --no-print-directory -k signoff-layout spare-report event-time-wrap
+# Full sign-off of release 1.5: release 1.4's layout from this checkout, the change in metal
+# alone on it, the sign-off with the patched design and the project's own checks
+signoff: metal-signoff
 
 # Sign-off of a layout
 # The sign-off command first, then the project's own checks on the final netlist
@@ -499,81 +512,104 @@ eco-figures:
 eco-exceptions:
 	python3 scripts/frozen_exceptions.py $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
 
-# Metal-only change on a released layout
-# The change file rewires free spare cells of a routed final database with the commands of
-# flow/metal_change.tcl, the touched nets are routed again, and the change fails rather than
-# add, remove, resize or move a cell. The RTL change that the spares make is a patch on a copy
-# of the sources, as for an engineering change:
-#   make metal-signoff METAL_START=FOLDER METAL_CHANGE=FILE METAL_PATCH=FILE
-# FOLDER holds the release's final.odb and final.def, such as build/messina_pac/final after
-# make finish at the release's commit.
+# Release 1.5: a change in metal alone on release 1.4's base layers
+# The checkout builds release 1.4's final layout, whose SHA-256 is checked. The change file
+# rewires free spare cells of that database with the commands of flow/metal_change.tcl, the
+# touched nets are routed again, and the change fails rather than add, remove, resize or move a
+# cell. The RTL, bench and model change is a patch on a copy of release 1.4's own sources, since
+# the base layers stand on them until the next new layout.
+METAL_BASE_COMMIT := 1908db94004a545a5a54d3e166065d3d3a95f52a
+METAL_BASE_DEF_SHA256 := ead81d96db317b563364d344a351f7c34a517fa8571181553795e062665b1dce
+METAL_PATCH := eco/release_1_5.patch
+METAL_CHANGE := eco/release_1_5.tcl
 METAL := build/metal
 METAL_SOURCE := $(METAL)/source
 METAL_BUILD := $(METAL)/$(DESIGN)
 METAL_CONFIG := signoff/$(DESIGN)_metal.toml
-METAL_FINAL := $(addprefix $(METAL_BUILD)/final/final.,odb def v gds)
-METAL_START ?=
-METAL_CHANGE ?=
-METAL_PATCH ?=
-METAL_LAYOUT_ENV = FLOW_BUILD=$(METAL_BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS)
+METAL_RTL := $(addprefix $(METAL_SOURCE)/,$(RTL))
+METAL_BENCH_FILES := $(addprefix $(METAL_SOURCE)/,$(BENCH_FILES))
 
-# The bench, coverage and mutants groups judge the sources against the unchanged model, so
-# they fail on a deliberate change of function until the model and bench follow it.
-METAL_SIGNOFF_ARGS ?= --only frozen,equiv,rtl,structure,lvs,drc,routing,antenna,slack,clocks,electrical
+metal_variables = BUILD=$(METAL_BUILD) SYNTH_DIR=$(METAL_BUILD)/synth RTL="$(METAL_RTL)" BENCH_FILES="$(METAL_BENCH_FILES)" \
+  SIGNOFF_CONFIG=$(METAL_CONFIG) XCHECK_BENCH=$(METAL_SOURCE)/tests/xcheck/xcheck_tb.sv \
+  WRAP_FILES="$(METAL_SOURCE)/model/pac_model_pkg.sv $(METAL_SOURCE)/tests/event_time/event_time_wrap_tb.sv" \
+  METAL_LAYOUT=1 METAL_START=$(abspath $(BUILD)/final) METAL_CHANGE=$(abspath $(METAL_CHANGE)) \
+  METAL_CHAINS=$(abspath $(BUILD)/reports/scan_chains.txt)
+METAL_MAKE = $(MAKE) --no-print-directory $(metal_variables)
 
-metal_parameters = @test -n "$(METAL_START)" -a -n "$(METAL_CHANGE)" || \
-  { echo "METAL-CHANGE FAIL: give METAL_START and METAL_CHANGE"; exit 1; }
+# Base: release 1.4's final layout and views, from this checkout
+metal-base: views
+	@sha=$$(sha256sum < $(BUILD)/final/final.def | cut -d' ' -f1); \
+	if [ "$$sha" != "$(METAL_BASE_DEF_SHA256)" ]; then \
+	  echo "METAL-BASE FAIL: the final DEF has SHA-256 $$sha, not release 1.4's $(METAL_BASE_DEF_SHA256)"; exit 1; fi; \
+	echo "METAL-BASE PASS: the final DEF is release 1.4's ($(METAL_BASE_DEF_SHA256))"
 
-# The change and the finish stage on it, which writes the netlist, DEF and merged GDS
-$(eval $(call stamp_rule,$(METAL_BUILD)/stamps/metal_change.sha,$(FLOW_DIR)/metal_change.tcl $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(SDC_ALL) $(METAL_CHANGE) $(METAL_START)/final.odb,$(TOOL_VERSIONS)))
-
-$(METAL_FINAL) &: $(METAL_BUILD)/stamps/metal_change.sha
-	rm -rf $(METAL_BUILD)/final $(METAL_BUILD)/6_eco.odb $(METAL_BUILD)/6_eco.def
-	mkdir -p $(METAL_BUILD)/logs $(METAL_BUILD)/reports
-	$(METAL_LAYOUT_ENV) METAL_START=$(METAL_START) METAL_CHANGE=$(METAL_CHANGE) \
-	  $(LAYOUT) -log $(METAL_BUILD)/logs/metal_change.log $(FLOW_DIR)/metal_change.tcl
-	$(METAL_LAYOUT_ENV) $(LAYOUT) -log $(METAL_BUILD)/logs/finish.log $(FLOW_DIR)/finish.tcl
-	@$(call written,$(METAL_FINAL))
-
-metal-change:
-	$(metal_parameters)
-	$(MAKE) --no-print-directory $(METAL_FINAL)
-	$(METAL_LAYOUT_ENV) $(LAYOUT) -log $(METAL_BUILD)/logs/yield_report.log scripts/yield_report.tcl
-	$(SPARE_REPORT) --def $(METAL_BUILD)/final/final.def --used $(METAL_BUILD)/reports/metal_change.rpt \
-	  --report $(METAL_BUILD)/reports/spares.rpt
-
-# Sources: the checkout's, which built the start, with the patch on a copy
+# Sources: release 1.4's own, from its commit, with the patch
 metal-source:
-	@test -n "$(METAL_PATCH)" || { echo "METAL-CHANGE FAIL: give METAL_PATCH"; exit 1; }
+	@git cat-file -e $(METAL_BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "METAL-SOURCE FAIL: this checkout does not hold release 1.4 ($(METAL_BASE_COMMIT))"; exit 1; }
 	rm -rf $(METAL_SOURCE)
 	mkdir -p $(METAL_SOURCE)
-	cp --parents design.json $(RTL) $(BENCH_FILES) $(METAL_SOURCE)/
+	git archive $(METAL_BASE_COMMIT) design.json rtl tb model tests | tar -x -C $(METAL_SOURCE)
 	patch -p1 -s -d $(METAL_SOURCE) --no-backup-if-mismatch < $(METAL_PATCH)
 	python3 scripts/eco_source.py $(METAL_SOURCE)
 
 metal-synth: metal-source
-	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) SYNTH_DIR=$(METAL_BUILD)/synth \
-	  RTL="$(addprefix $(METAL_SOURCE)/,$(RTL))" synth
+	$(METAL_MAKE) synth
 
-# The change on two bad change files: one asks for a master that no spare group holds, and
-# one makes a new cell. Each must fail before anything is routed.
+# The change and the finish stage on it, the views, and the spare report with the change's
+# list of used spares, whose pins the report leaves to the change
+metal-change: metal-base metal-synth
+	$(METAL_MAKE) finish views
+	$(SPARE_REPORT) --def $(METAL_BUILD)/final/final.def --used $(METAL_BUILD)/reports/metal_change.rpt \
+	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --report $(METAL_BUILD)/reports/spares.rpt --picture $(METAL_BUILD)/reports/spares.png
+
+# Change report: spares used, nets touched, wire by layer, mask layers against release 1.4's GDS,
+# spares left, slack of the changed paths against release 1.4, and a picture
+metal-report:
+	python3 scripts/metal_change_report.py --start-def $(BUILD)/final/final.def --def $(METAL_BUILD)/final/final.def \
+	  --start-gds $(BUILD)/final/final.gds --gds $(METAL_BUILD)/final/final.gds \
+	  --change $(METAL_BUILD)/reports/metal_change.rpt --plan flow/spare_plan.tcl --lef $(PLATFORM_LEFS) \
+	  --layers Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5 \
+	  --report $(METAL_BUILD)/reports/metal_change_report.rst --picture $(METAL_BUILD)/reports/metal_change.png
+	for corner in slow fast; do for step in change base; do \
+	  BASE_BUILD=$(BUILD) FLOW_BUILD=$(METAL_BUILD) PATHS_CORNER=$$corner PATHS_STEP=$$step QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/metal_paths.tcl || exit 1; \
+	done; done
+
+# The full sign-off of the change, every group with the patched bench and model, and the own
+# checks on the changed layout
+metal-signoff: metal-change
+	$(METAL_MAKE) -k signoff-layout event-time-wrap
+	$(MAKE) --no-print-directory metal-report
+
+# Continuous integration of the change: the patched copy's bench, mutants and coverage, and its
+# wrap test
+metal-ci: metal-source
+	$(METAL_MAKE) bench event-time-wrap
+
+# The change on bad change files: a master that no group holds, a new cell, and spare flops
+# whose clock, reset or scan pins are left on ties or join a gated leaf or a full one. Each
+# must fail before anything is routed.
 METAL_PROBE := $(PROBE_DIR)/metal_change
-metal_probe_run = FLOW_BUILD=$(METAL_PROBE)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS) \
-  METAL_START=$(METAL_START) METAL_CHANGE=tests/metal_change/$(1).tcl \
+metal_probe_run = FLOW_BUILD=$(METAL_PROBE)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS) $(METAL_LAYER_HOOK) \
+  METAL_START=$(BUILD)/final METAL_CHAINS=$(BUILD)/reports/scan_chains.txt METAL_CHANGE=tests/metal_change/$(1).tcl \
   $(LAYOUT) -log $(METAL_PROBE)/$(1).log $(FLOW_DIR)/metal_change.tcl > $(METAL_PROBE)/$(1).out 2>&1
+METAL_PROBES := no_spare_master new_cell flop_tied flop_gated_leaf flop_full_leaf
 
-metal-change-probe:
-	@test -n "$(METAL_START)" || { echo "metal-change-probe: give METAL_START"; exit 1; }
+metal-change-probe: $(FINAL)
 	@mkdir -p $(METAL_PROBE)
-	@if $(call metal_probe_run,no_spare_master); then \
-	  echo "metal-change-probe: the change passed a master that no group holds"; exit 1; fi
-	@if $(call metal_probe_run,new_cell); then \
-	  echo "metal-change-probe: the change passed a new cell"; exit 1; fi
-	@grep -h "^METAL-CHANGE-ERROR" $(METAL_PROBE)/no_spare_master.out $(METAL_PROBE)/new_cell.out
+	@for probe in $(METAL_PROBES); do \
+	  if $(call metal_probe_run,$$probe); then echo "metal-change-probe: the change passed $$probe"; exit 1; fi; \
+	done
+	@grep -h "^METAL-CHANGE-ERROR" $(addprefix $(METAL_PROBE)/,$(addsuffix .out,$(METAL_PROBES)))
 	@grep -q "^METAL-CHANGE-ERROR: no complete spare group holds a free sg13g2_mux4_1" $(METAL_PROBE)/no_spare_master.out
 	@grep -q "^METAL-CHANGE-ERROR: 1 cells added: pass_lane0_inverter" $(METAL_PROBE)/new_cell.out
-	@echo "metal-change-probe: the change fails the missing master and the new cell"
-
-metal-signoff: metal-change metal-synth
-	signoff run $(METAL_CONFIG) -j $(THREADS) -D release=$(METAL_START) $(METAL_SIGNOFF_ARGS) --out $(METAL_BUILD)/signoff
+	@grep -q "^METAL-CHANGE-ERROR: used spare flop .* has RESET_B on a tie" $(METAL_PROBE)/flop_tied.out
+	@grep -q "^METAL-CHANGE-ERROR: used spare flop .* has SCE on a tie" $(METAL_PROBE)/flop_tied.out
+	@grep -q "^METAL-CHANGE-ERROR: used spare flop .* has SCD on a tie" $(METAL_PROBE)/flop_tied.out
+	@grep -q "^METAL-CHANGE-ERROR: used spare flop .* has CLK on a tie" $(METAL_PROBE)/flop_tied.out
+	@grep -q "^METAL-CHANGE-ERROR: used spare flop .* has its clock on .*, gated" $(METAL_PROBE)/flop_gated_leaf.out
+	@grep -q "^METAL-CHANGE-ERROR: .* already has 8 loads, the fanout limit" $(METAL_PROBE)/flop_full_leaf.out
+	@echo "metal-change-probe: the change fails each bad change file"
 endif

@@ -269,6 +269,14 @@ that cycle until the next event, and ``EVENT`` reads the same word.
    * - 13:0
      - Peak magnitude shifted right by 2
 
+``STATUS.EVENT_NEW`` tells a host that polls the register port whether ``EVENT`` holds a
+word that it has not yet seen. The flag is set from the cycle in which ``evt_valid`` is
+high, the same cycle in which ``evt_data`` and ``EVENT`` take the new word, and it stays
+set until a write of 1 to ``STATUS`` bit 5 clears it. A host that polls should clear the
+flag first and read ``EVENT`` after that. An event that comes after the clear sets the
+flag again, so no event goes unseen. Reading ``EVENT`` first and clearing afterwards can
+lose an event that arrives between the two accesses.
+
 Event time
 ----------
 
@@ -354,8 +362,10 @@ read-only fields are ignored.
      - ``ID``
      - 31:16, 15:8, 3:0
      - RO
-     - 0x50AC, 0x02, ``SAMPLE_W``
-     - Block code, revision, requantized sample width
+     - 0x50AC, 0x03, ``SAMPLE_W``
+     - Block code, revision, requantized sample width. Revision 0x03 is
+       release 1.5, a change in metal alone that adds ``EVENT_NEW``. Release
+       1.4 reads 0x02.
    * - 0x001
      - ``CTRL``
      - 0
@@ -405,6 +415,13 @@ read-only fields are ignored.
      - RO
      - 0
      - ``NOISE_VALID``: ``NOISE`` sets the threshold
+   * -
+     -
+     - 5
+     - W1C
+     - 0
+     - ``EVENT_NEW``: an event has loaded ``EVENT`` since the flag was last
+       cleared
    * -
      -
      - 31:16
@@ -540,6 +557,21 @@ Where requests meet
      - Refused, and ``REJECTED`` is set.
    * - ``STATUS`` write-one-to-clear as a flag sets
      - The flag stays set.
+   * - Write of 1 to ``EVENT_NEW`` in the cycle of an event
+     - ``EVENT_NEW`` stays set, and ``EVENT`` holds the new event.
+   * - ``STATUS`` read as an event is raised
+     - The read returns ``EVENT_NEW`` as 0 or 1. Which one is free. It
+       returns 1 exactly when an ``EVENT`` read in its place would return the
+       new word. A read that returns 0 leaves the flag to set, so the next
+       read returns 1.
+   * - Event of the last window after ``STOP``
+     - The window's event sets ``EVENT_NEW`` after the ``STOP`` executes and
+       before ``RUNNING`` falls, so a read that returns ``RUNNING`` = 0 also
+       returns that event's ``EVENT_NEW``.
+   * - ``rst_core_n`` with ``EVENT_NEW`` set
+     - The flag clears with the core's registers, and ``EVENT`` returns to 0.
+       The first event after the reset ends sets it again. ``rst_reg_n`` and
+       ``rst_adc_n`` leave it alone.
    * - ``EVENT`` read as an event is raised
      - The read returns the old or the new event word. Which one is free. The
        time that the read keeps for ``EVENT_TIME`` belongs to the word returned.

@@ -1639,22 +1639,39 @@ the base's clock tree, with the reason, and ``make eco-exceptions`` writes them
 from the change stage's report. ``make eco-signoff`` checks that they are
 those of the change just built before it signs off. The sign-off's equivalence
 check against the patched RTL's synthesis and its check against the patched RTL
-prove the patch. Once a change is released, its patch is folded into the
-sources, so that they always hold the design that ships.
+prove the patch. A change of this kind is a new layout, so once it is released
+its patch is folded into the sources, and they hold the design that ships. A
+change in metal alone is not folded in. Its release stands on the base layers
+of the release before it, which only the unchanged sources rebuild, so its
+patch stays in ``eco/`` until the next new layout takes it into the sources.
 
 Changes in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A change in metal alone starts from the released final database and a change
-file, a short Tcl script that maps the RTL change onto spares by hand. The RTL
-change is a patch, as above::
+file, a short Tcl script that maps the RTL change onto spares by hand. The
+checkout's sources, flow and make build the released layout, and the change's
+RTL, bench, model and four-state check are a patch in ``eco/`` that make
+applies to a copy of the released commit's own sources. Release 1.5 is such a
+change on release 1.4, and ``make signoff`` at its commit runs these steps:
 
-    make metal-signoff METAL_START=FOLDER METAL_CHANGE=FILE METAL_PATCH=FILE
+1. Base. ``make metal-base`` builds release 1.4's final layout and views in
+   ``build/messina_pac`` and stops unless the final DEF has release 1.4's
+   SHA-256.
+2. Sources. ``make metal-source`` extracts ``rtl/``, ``tb/``, ``model/`` and
+   ``tests/`` of release 1.4's commit into ``build/metal/source``, applies
+   ``eco/release_1_5.patch`` and writes a ``design.json`` that names the
+   copies. It fails if the checkout does not hold that commit.
+3. Synthesis of the patched RTL, whose netlist the equivalence check compares
+   with the changed layout.
+4. Change. ``flow/metal_change.tcl`` opens release 1.4's final database and
+   sources ``eco/release_1_5.tcl``, the change file. The finish stage and the
+   views follow in ``build/metal/messina_pac``.
+5. Sign-off of the changed layout with every group, the patched bench and
+   model, and the project's own checks, followed by the spare report with the
+   change's list of used spares and the change report.
 
-The folder holds the release's ``final.odb`` and ``final.def``, as ``make
-finish`` builds them at the release's commit, and the patch applies to that
-commit's sources. ``flow/metal_change.tcl`` opens the database and sources the
-change file, which has these commands:
+The change file has these commands:
 
 .. list-table::
    :header-rows: 1
@@ -1676,33 +1693,58 @@ change file, which has these commands:
      - Returns the net of a pin
    * - ``new_net NAME``
      - Makes an empty net, for a spare's output
+   * - ``tap NET TARGET``
+     - Returns the net of ``NET``'s buffer tree that has room for one more
+       input and is nearest to ``TARGET``, preferring nets whose wire lies
+       on Metal1 to Metal3
+   * - ``spare_flop_clock SPARE DOMAIN``
+     - Joins the flop's clock pin to the nearest ungated leaf net of the
+       clock ``DOMAIN`` with fewer than 8 sinks at which its clock arrival
+       lies within the spread of the domain's flops at the slow corner, on
+       the placement estimate (design review, finding J2). Leaves whose wire
+       lies on Metal1 to Metal3 are tried first.
+   * - ``spare_flop_reset SPARE DOMAIN``
+     - Joins the reset pin to the nearest net with room of the reset tree
+       that serves most of the domain's flops
+   * - ``spare_flop_scan SPARE DOMAIN``
+     - Joins the scan enable to the nearest net of ``scan_en``'s tree with
+       room, and puts the flop into the link between two of the domain's
+       flops, none of them a synchronizer stage, that adds the least wire.
+       The link's net must lie on Metal1 to Metal3. The flop's output must
+       already be on its net. The chain report is written again with the
+       flop in it.
+   * - ``spare_flop SPARE DOMAIN``
+     - The three above in turn
 
 Each rewiring lifts ``dont_touch`` from the cell and both nets and sets it again
-afterwards. The flow then removes the wires of the touched nets and routes them
-again with the incremental global router and the detailed router, keeping the
-clock trunks' rule, layers and guides and the reserved-track obstructions. Fill
-stays where it is. The flow fails if no complete group has a free spare of the
-master asked for, if any cell is added, removed, resized or moved or a filler
-changes, if a touched net has no driver or two, and on any router violation or
-antenna. It never adds a diode, since that is a base-layer change. A new net
-that breaks the antenna ratio takes the group's ``sg13g2_antennanp`` through
-``spare_connect`` instead. The finish stage then writes the database, DEF,
-netlist and GDS, and the yield-rules report runs on the result. A change that
-uses a spare flop must also join its clock, reset and scan pins itself, as the
-section "Spare cells" describes.
+afterwards. An input never joins a net that already has 8 loads, the library's
+fanout limit. A net that loses a pin is routed again whole, so its wire must
+lie on Metal1 to Metal5. A net that only gains a pin keeps its wire, and the
+router goes on from it to the new pin. New nets, and touched nets whose wire
+lies on Metal1 to Metal3, are held to Metal2 and Metal3 by the router's
+per-net layer setting. The trunks keep their rule, layers and guides, the
+reserved-track obstructions stay, and fill stays where it is.
 
-``signoff/messina_pac_metal.toml`` has the release's limits and the patched
-design. Its ``[frozen]`` table keeps the start's base layers, ports, pins, pin
-order and outline, so the sign-off counts every cell added, removed, resized
-or moved. ``make metal-signoff`` runs only the groups that judge the layout and
-the logic (frozen, equivalence, RTL, structure, LVS, DRC, routing, antennas,
-slack, clocks and electrical), because the bench and model still hold the
-released function until the change is folded into them. ``make metal-change``
-also runs the spare report on the result, with the change's list of the spares
-that it used, whose pins the report leaves to the change. ``make
-metal-change-probe`` shows the flow failing on a master that no group holds and
-on a change file that makes a cell. Run r28 made an inverted pass condition in
-the search unit this way.
+The flow fails if no complete group has a free spare of the master asked for,
+if any cell is added, removed, resized or moved or a filler changes, if a
+touched net has no driver or two, and on any router violation or antenna. It
+fails a used spare flop whose clock, reset, scan enable or scan input is still
+on a tie, and one whose clock is on a gated leaf or on a leaf of more than 8
+sinks. It never adds a diode, since that is a base-layer change. A new net that
+breaks the antenna ratio takes the group's ``sg13g2_antennanp`` through
+``spare_connect`` instead. Hold is met with the groups' delay cells, which the
+change file puts into a path, never with a new cell. ``make metal-change-probe``
+shows the flow failing on a master that no group holds, on a change file that
+makes a cell, on a spare flop left on its ties, and on a spare flop whose clock
+joins a gated leaf or a leaf with 8 sinks.
+
+The change's sign-off configuration ``signoff/messina_pac_metal.toml`` has the
+release's limits and goals, the patched design, and the goals of 0 cells added,
+removed, resized and moved. Its ``[frozen]`` table keeps release 1.4's base
+layers, ports, pins, pin order and outline, and the layers that the change must
+not touch (see the section "Release 1.5" below). Every group runs, with the
+patched bench and model, so the bench, coverage, mutants and gate-level
+simulation judge the changed function.
 
 Release 1.3 was the last change made with the flow that adds cells. Its patch
 added ``EVENT_TIME`` on release 1.2 (commit d140939, final DEF

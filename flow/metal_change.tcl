@@ -2,6 +2,14 @@
 
 source [file join [file dirname [info script]] config.tcl]
 
+# New nets, and touched nets whose wire lies on the route layers, stay on them, and taps prefer
+# such nets. A net that keeps its wire and gains a pin may also add wire on the clock layers,
+# since the leaf nets of the clock trees run there, so the change may make new masks for all
+# the mask layers. A net joins no more inputs than the library's fanout limit.
+set metal_change_layers {Metal1 Metal2 Metal3}
+set metal_mask_layers {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
+set max_fanout 8
+
 set_thread_count $thread_count
 
 set ::clock_tree_built 1
@@ -11,7 +19,8 @@ load_timing
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set_routing_layers -signal Metal2-$signal_layer_max -clock [join $yield_trunk_layers -]
+set change_top [lindex $metal_change_layers end]
+set_routing_layers -signal Metal2-$change_top -clock [join $yield_trunk_layers -]
 
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
@@ -163,8 +172,27 @@ proc touch {net} {
   }
 }
 
+# A net that only gains pins keeps its wire, and the router goes on from it. A net that loses
+# a pin is routed again whole.
+set lost [dict create]
+
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::spare_open_inputs} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # Pin to net, with dont_touch lifted from the cell and both nets meanwhile
-proc rewire {iterm net} {
+proc connect_held {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
   set held {}
@@ -181,8 +209,20 @@ proc rewire {iterm net} {
   foreach object $held {
     $object setDoNotTouch 1
   }
+}
+
+# An input joins a net only below the library's fanout limit
+proc rewire {iterm net} {
+  set old [$iterm getNet]
+  if {[$iterm isInputSignal] && [net_loads $net] >= $::max_fanout} {
+    change_fail "[$net getName] already has [net_loads $net] loads, the fanout limit"
+  }
+  connect_held $iterm $net
   touch $old
   touch $net
+  if {$old ne "NULL"} {
+    dict set ::lost [$old getName] 1
+  }
 }
 
 # spare MASTER TARGET: the free spare of MASTER in the complete group nearest to TARGET, an
@@ -271,6 +311,411 @@ proc new_net {name} {
   return $name
 }
 
+# Spare flops
+# A taken spare flop's clock, reset and scan pins join the trees of its clock domain, whose
+# flops the start's chain report names with their clocks.
+set chains [dict create]
+set chain_report [env_or METAL_CHAINS ""]
+if {$chain_report ne ""} {
+  set handle [open $chain_report]
+  foreach line [split [read $handle] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line chain position kind instance clock
+    dict lappend chains $chain [list $kind $instance $clock]
+  }
+  close $handle
+}
+set flop_lines {}
+set spreads [dict create]
+set stitched {}
+
+proc domain_flops {domain} {
+  set flops {}
+  dict for {chain entries} $::chains {
+    foreach entry $entries {
+      lassign $entry kind instance clock
+      if {$kind eq "flop" && $clock eq $domain} {
+        set inst [$::block findInst $instance]
+        if {$inst ne "NULL"} {
+          lappend flops $inst
+        }
+      }
+    }
+  }
+  if {[llength $flops] == 0} {
+    change_fail "the chain report names no flop of $domain"
+  }
+  return $flops
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Source of a net through buffers, inverters and clock gates: the port or the instance that
+# drives the tree, its master, and whether a clock gate lies on the way
+proc tree_source {net} {
+  set gated 0
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] "" $gated]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [list "" "" $gated]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set gated 1
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list [$inst getName] $master $gated]
+    }
+    if {$net eq "NULL"} {
+      return [list "" "" $gated]
+    }
+  }
+}
+
+# A clock leaf drives flops alone
+proc clock_leaf {net domain} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+        return "no leaf"
+      }
+    }
+  }
+  lassign [tree_source $net] source master gated
+  if {$source ne $domain} {
+    return "no net of $domain"
+  }
+  return [expr {$gated ? "gated" : "ungated"}]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_distance {net inst} {
+  lassign [inst_center $inst] x y
+  set best ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [inst_center [$iterm getInst]] term_x term_y
+    set gap [expr {abs($term_x - $x) + abs($term_y - $y)}]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+    }
+  }
+  return $best
+}
+
+proc nearest_net {nets inst} {
+  set choices {}
+  foreach net $nets {
+    set distance [net_distance $net $inst]
+    if {$distance ne ""} {
+      lappend choices [list $distance $net]
+    }
+  }
+  return [lmap choice [lsort -integer -index 0 $choices] {lindex $choice 1}]
+}
+
+proc taken_flop {name} {
+  set inst [find_instance $name]
+  if {[spare_group $inst] eq "" || $inst ni $::taken} {
+    change_fail "$name is no spare taken by this change"
+  }
+  if {![[$inst getMaster] isSequential]} {
+    change_fail "$name is no flop"
+  }
+  return $inst
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+proc clock_spread {domain} {
+  if {![dict exists $::spreads $domain]} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach inst [domain_flops $domain] {
+      set arrival [pin_arrival [$inst findITerm CLK]]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      change_fail "no clock arrival at the flops of $domain"
+    }
+    set arrivals [lsort -real $arrivals]
+    dict set ::spreads $domain [list [lindex $arrivals 0] [lindex $arrivals end]]
+  }
+  return [dict get $::spreads $domain]
+}
+
+# spare_flop_clock SPARE DOMAIN: the clock pin joins the nearest ungated leaf net of DOMAIN with
+# fewer than spare_clock_fanout sinks at which the flop's arrival lies within the spread of the
+# domain's flops at the slow corner (design review, finding J2)
+proc spare_flop_clock {name domain} {
+  set inst [taken_flop $name]
+  set clock_pin [find_pin $inst CLK]
+  set tie [$clock_pin getNet]
+  lassign [clock_spread $domain] earliest latest
+  set leaves {}
+  foreach flop [domain_flops $domain] {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net ne "NULL" && $net ni $leaves && [net_loads $net] < $::spare_clock_fanout
+        && [clock_leaf $net $domain] eq "ungated"} {
+      lappend leaves $net
+    }
+  }
+  set inside {}
+  set outside {}
+  foreach net [nearest_net $leaves $inst] {
+    if {[llength [off_change_layers $net]] == 0} {
+      lappend inside $net
+    } else {
+      lappend outside $net
+    }
+  }
+  foreach net [concat [lrange $inside 0 23] [lrange $outside 0 11]] {
+    connect_held $clock_pin $net
+    estimate_parasitics -placement
+    set arrival [pin_arrival $clock_pin]
+    puts [format "METAL-CHANGE trial %s on %s: arrival %.3f, %.1f um" $name [$net getName] $arrival \
+      [expr {[net_distance $net $inst] / double($::dbu)}]]
+    if {$arrival ne "" && $arrival >= $earliest && $arrival <= $latest} {
+      connect_held $clock_pin $tie
+      rewire $clock_pin $net
+      lappend ::flop_lines [format "flop_clock %s %s arrival %.3f earliest %.3f latest %.3f" \
+        $name [$net getName] $arrival $earliest $latest]
+      puts "METAL-CHANGE [lindex $::flop_lines end]"
+      return [$net getName]
+    }
+  }
+  connect_held $clock_pin $tie
+  change_fail "no ungated leaf net of $domain with room keeps $name within the spread of its flops"
+}
+
+# spare_flop_reset SPARE DOMAIN: the reset pin joins the nearest net with room of the reset tree
+# that serves most of the domain's flops, among the nets that reach their reset pins
+proc spare_flop_reset {name domain} {
+  set inst [taken_flop $name]
+  set reset_pin [find_pin $inst RESET_B]
+  set roots [dict create]
+  foreach flop [domain_flops $domain] {
+    set pin [$flop findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    lassign [tree_source [$pin getNet]] source master
+    if {$source eq "" || $master in [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} {
+      continue
+    }
+    dict lappend roots $source [$pin getNet]
+  }
+  set root ""
+  dict for {source nets} $roots {
+    if {$root eq "" || [llength $nets] > [llength [dict get $roots $root]]} {
+      set root $source
+    }
+  }
+  if {$root eq ""} {
+    change_fail "no flop of $domain has a reset"
+  }
+  set nets {}
+  foreach net [lsort -unique [dict get $roots $root]] {
+    if {[net_loads $net] < $::max_fanout} {
+      lappend nets $net
+    }
+  }
+  set net [lindex [on_change_layers [nearest_net $nets $inst]] 0]
+  if {$net eq ""} {
+    change_fail "no net of the reset tree from $root has room for $name"
+  }
+  rewire $reset_pin $net
+  lappend ::flop_lines "flop_reset $name [$net getName] root $root"
+  puts "METAL-CHANGE [lindex $::flop_lines end]"
+  return [$net getName]
+}
+
+# Layers of a net's wire
+proc wire_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers [dict create]
+  for {set op [$decoder next]} {$op != $odb::dbWireDecoder_END_DECODE} {set op [$decoder next]} {
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+    } else {
+      set via NULL
+    }
+    if {$via ne "NULL"} {
+      dict set layers [[$via getBottomLayer] getName] 1
+      dict set layers [[$via getTopLayer] getName] 1
+    } elseif {[$decoder getLayer] ne "NULL"} {
+      dict set layers [[$decoder getLayer] getName] 1
+    }
+  }
+  return [dict keys $layers]
+}
+
+proc off_change_layers {net} {
+  set layers {}
+  foreach layer [wire_layers $net] {
+    if {$layer ni $::metal_change_layers} {
+      lappend layers $layer
+    }
+  }
+  return $layers
+}
+
+# Nets whose wire lies on the change's layers come first, since a touched net may be routed
+# again and only those keep the other layers' masks
+proc on_change_layers {nets} {
+  set inside {}
+  set outside {}
+  foreach net $nets {
+    if {[llength [off_change_layers $net]] == 0} {
+      lappend inside $net
+    } else {
+      lappend outside $net
+    }
+  }
+  return [concat $inside $outside]
+}
+
+# tap NET TARGET: the net of NET's buffer tree, NET included, that has room for one more input,
+# lies on the change's layers where one does, and is nearest to the instance TARGET
+proc tap {net_name target} {
+  set nets [list [find_net $net_name]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && $output ni $nets} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  set room {}
+  foreach net $nets {
+    if {[net_loads $net] < $::max_fanout} {
+      lappend room $net
+    }
+  }
+  set net [lindex [on_change_layers [nearest_net $room [find_instance $target]]] 0]
+  if {$net eq ""} {
+    change_fail "no net of the tree of $net_name has room"
+  }
+  puts "METAL-CHANGE tap [$net getName] for $net_name at $target"
+  return [$net getName]
+}
+
+# spare_flop_scan SPARE DOMAIN: the scan enable joins the nearest net of scan_en's tree with
+# room, and the flop goes into a link between two flops of DOMAIN, none of them a synchronizer
+# stage, that adds the least wire. The link's net is routed again whole, so only a link whose
+# wire lies on the change's layers is taken. The flop's output must be on its net already.
+proc link_free {entry domain} {
+  lassign $entry kind instance clock
+  return [expr {$kind eq "flop" && $clock eq $domain && ![string match *sync* $instance]
+                && ![string match u_rst_* $instance]}]
+}
+
+proc spare_flop_scan {name domain} {
+  set inst [taken_flop $name]
+  set output [[find_pin $inst Q] getNet]
+  if {$output eq "NULL"} {
+    change_fail "$name/Q is on no net: connect the flop's output before its scan pins"
+  }
+
+  set enables {}
+  foreach flop [domain_flops $domain] {
+    set net [[$flop findITerm SCE] getNet]
+    if {$net ne "NULL" && $net ni $enables && [net_loads $net] < $::max_fanout
+        && [lindex [tree_source $net] 0] eq "scan_en"} {
+      lappend enables $net
+    }
+  }
+  set enable [lindex [on_change_layers [nearest_net $enables $inst]] 0]
+  if {$enable eq ""} {
+    change_fail "no net of scan_en's tree has room for $name"
+  }
+
+  lassign [inst_center $inst] x y
+  set links {}
+  dict for {chain entries} $::chains {
+    for {set index 0} {$index < [llength $entries] - 1} {incr index} {
+      set first [lindex $entries $index]
+      set second [lindex $entries [expr {$index + 1}]]
+      if {![link_free $first $domain] || ![link_free $second $domain]} {
+        continue
+      }
+      set first_inst [$::block findInst [lindex $first 1]]
+      set second_inst [$::block findInst [lindex $second 1]]
+      set link [[$second_inst findITerm SCD] getNet]
+      if {$link eq "NULL" || [llength [off_change_layers $link]] > 0} {
+        continue
+      }
+      lassign [inst_center $first_inst] x1 y1
+      lassign [inst_center $second_inst] x2 y2
+      set cost [expr {abs($x1 - $x) + abs($y1 - $y) + abs($x2 - $x) + abs($y2 - $y) - abs($x2 - $x1) - abs($y2 - $y1)}]
+      lappend links [list $cost $chain $index]
+    }
+  }
+  if {[llength $links] == 0} {
+    change_fail "no chain link of $domain on the change's layers for $name"
+  }
+  lassign [lindex [lsort -integer -index 0 $links] 0] cost chain index
+  set entries [dict get $::chains $chain]
+  set next [$::block findInst [lindex $entries [expr {$index + 1}] 1]]
+  set scan_in [$next findITerm SCD]
+  set link [$scan_in getNet]
+
+  rewire [find_pin $inst SCE] $enable
+  rewire [find_pin $inst SCD] $link
+  rewire $scan_in $output
+  dict set ::chains $chain [linsert $entries [expr {$index + 1}] [list flop $name $domain]]
+  lappend ::flop_lines [format "flop_scan %s enable %s chain %s position %d link %s after %s wire %.1f" \
+    $name [$enable getName] $chain [expr {$index + 1}] [$link getName] [lindex $entries $index 1] \
+    [expr {$cost / double($::dbu)}]]
+  puts "METAL-CHANGE [lindex $::flop_lines end]"
+}
+
+# spare_flop SPARE DOMAIN: clock, reset and scan pins together
+proc spare_flop {name domain} {
+  spare_flop_clock $name $domain
+  spare_flop_reset $name $domain
+  spare_flop_scan $name $domain
+}
+
 # Cells against the start: added, removed, resized, moved, and fill changed
 proc cell_changes {start now} {
   set changes [dict create added {} removed {} resized {} moved {} fill {}]
@@ -325,6 +770,9 @@ if {[catch {source $change_file} message]} {
   exit 1
 }
 puts "METAL-CHANGE [llength $used_spares] spares used, [dict size $touched] nets touched: [join [dict keys $touched] { }]"
+if {[info exists env(METAL_LAYER_HOOK)] && $env(METAL_LAYER_HOOK) ne ""} {
+  source $env(METAL_LAYER_HOOK)
+}
 if {[print_changes [cell_changes $start [cell_places $block]]] > 0} {
   puts "METAL-CHANGE-ERROR: $change_file changes cells, which needs new base layers"
   exit 1
@@ -363,13 +811,76 @@ if {$errors > 0} {
   exit 1
 }
 
+# Used spare flops
+# Each must have its clock on an ungated leaf of at most spare_clock_fanout sinks and its reset,
+# scan enable and scan input off its group's ties.
+foreach inst $taken {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set group [spare_group $inst]
+  foreach pin {CLK RESET_B SCE SCD} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [string match ${group}_low_* [$net getName]]} {
+      puts "METAL-CHANGE-ERROR: used spare flop [$inst getName] has $pin on a tie or on no net"
+      incr errors
+    }
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL" && ![string match ${group}_low_* [$clock_net getName]]} {
+    set domain [lindex [tree_source $clock_net] 0]
+    set leaf [clock_leaf $clock_net $domain]
+    if {$leaf ne "ungated"} {
+      puts "METAL-CHANGE-ERROR: used spare flop [$inst getName] has its clock on [$clock_net getName], $leaf"
+      incr errors
+    } elseif {[net_loads $clock_net] > $spare_clock_fanout} {
+      puts "METAL-CHANGE-ERROR: used spare flop [$inst getName] has its clock on [$clock_net getName],\
+ a leaf of [net_loads $clock_net] sinks"
+      incr errors
+    }
+  }
+}
+if {$errors > 0} {
+  exit 1
+}
+
+# Chain report, with the used spare flops in their links
+if {[dict size $chains] > 0} {
+  set handle [open $report_dir/scan_chains.txt w]
+  puts $handle "# chain position kind instance clock"
+  dict for {chain entries} $chains {
+    set position 0
+    foreach entry $entries {
+      puts $handle "$chain $position [join $entry { }]"
+      incr position
+    }
+  }
+  close $handle
+  puts "METAL-CHANGE chains of [join [lmap {chain entries} $chains {llength $entries}] {, }] elements"
+}
+
 # Routing of the touched nets
+# A net that lost a pin is routed again whole, so its wire must lie on the mask layers.
 # Fill stays, since it is base layers.
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
+foreach name [dict keys $lost] {
+  set net [$block findNet $name]
+  set off {}
+  foreach layer [wire_layers $net] {
+    if {$layer ni $metal_mask_layers} {
+      lappend off $layer
+    }
+  }
+  if {[llength $off] > 0} {
+    puts "METAL-CHANGE-ERROR: net $name loses a pin and has wire on [join $off {, }], outside the mask layers"
+    incr errors
+  }
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+}
+if {$errors > 0} {
+  exit 1
 }
 global_route -end_incremental -congestion_report_file $report_dir/metal_change_congestion.rpt
 
@@ -389,6 +900,7 @@ foreach name $trunk_nets {
   }
 }
 
+# The router may move neighbouring wires to make way, on any signal layer
 detailed_route {*}$router_options -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
   -output_drc $report_dir/metal_change_drc.rpt -verbose 1
 
@@ -434,6 +946,9 @@ puts $report "router_violations $violations"
 foreach item $used_spares {
   lassign $item name master distance
   puts $report [format "spare %s %s %.1f" $name $master $distance]
+}
+foreach line $flop_lines {
+  puts $report $line
 }
 foreach name [dict keys $touched] {
   puts $report "rerouted $name"

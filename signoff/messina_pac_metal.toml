@@ -1,9 +1,9 @@
-# A metal-only change on a released layout, judged against the release's final DEF
+# Release 1.5: a change in metal alone on release 1.4's final layout (make signoff)
 include = "signoff/messina_pac.limits.toml"
 design = "build/metal/source/design.json"
 
-# The build folder of the change, and the folder of the release's final layout that it
-# started from (make metal-signoff passes METAL_START)
+# The build folder of the change, and the folder of release 1.4's final layout, which the
+# checkout builds in its own build folder
 [vars]
 build = "build/metal/messina_pac"
 release = "build/messina_pac/final"
@@ -128,8 +128,28 @@ what = "unread_input"
 names = ["rxa_i[0]", "rxa_i[1]", "rxa_i[6]", "rxa_i[7]", "rxa_i[12]", "rxa_i[13]", "rxa_i[18]", "rxa_i[19]", "rxa_q[0]", "rxa_q[1]", "rxa_q[6]", "rxa_q[7]", "rxa_q[12]", "rxa_q[13]", "rxa_q[18]", "rxa_q[19]"]
 reason = "at SAMPLE_W = 3 the requantizer rounds with (v + 4) >> 3, which never reads the two low bits of a 6-bit component"
 
-# The release's cells, fill, ports and pins stay where they are: only metal and vias change
+# The change keeps release 1.4's cells, fill, ports, pins and outline, and the power grid's top
+# layers. It rewires spares on Metal1 to Metal5 and their vias, because the clock leaf that the
+# spare flop joins and some of the tapped nets run on Metal4 and Metal5.
 [frozen]
 start = "$release/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change rewires the spare cells of a released layout, whose base layers, ports, pin shapes, pin order and outline are taped out"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.5 is a change in metal alone, so release 1.4's base layers, ports, pin shapes, pin order, outline and the grid's top layers are kept"
+
+# Goals of a change in metal alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
