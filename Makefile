@@ -546,6 +546,8 @@ metal-base: views
 # Sources: release 1.4's own, from its commit, with the patch
 metal-source:
 	@git cat-file -e $(METAL_BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { [ "$$(git rev-parse --is-shallow-repository)" = true ] && git fetch -q --unshallow; } || true
+	@git cat-file -e $(METAL_BASE_COMMIT)^{commit} 2>/dev/null || \
 	  { echo "METAL-SOURCE FAIL: this checkout does not hold release 1.4 ($(METAL_BASE_COMMIT))"; exit 1; }
 	rm -rf $(METAL_SOURCE)
 	mkdir -p $(METAL_SOURCE)
@@ -580,8 +582,11 @@ metal-report:
 # The full sign-off of the change, every group with the patched bench and model, and the own
 # checks on the changed layout
 metal-signoff: metal-change
-	$(METAL_MAKE) -k signoff-layout event-time-wrap
-	$(MAKE) --no-print-directory metal-report
+	status=0; \
+	$(METAL_MAKE) -k signoff-layout event-time-wrap || status=1; \
+	$(MAKE) --no-print-directory metal-report || status=1; \
+	$(MAKE) --no-print-directory metal-change-probe || status=1; \
+	exit $$status
 
 # Continuous integration of the change: the patched copy's bench, mutants and coverage, and its
 # wrap test

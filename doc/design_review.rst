@@ -17,7 +17,10 @@ stamp and its engineering change on release 1.2's routed layout, was reviewed
 before its RTL was written and gave E1 to E12, and a review of release 1.2
 gave H1. A review of release 1.3 gave J1 and J2, and the spare cell plan of
 release 1.4 was reviewed before its layout by working seven late changes and
-hazards through it, which gave K1 to K13.
+hazards through it, which gave K1 to K13. A review of release 1.4 gave L1 to L3,
+and the plan of release 1.5, a change in metal alone on release 1.4, was reviewed
+before its layout by working its cases through the interface, the specification
+and the spare mapping, which gave the M findings.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -593,6 +596,37 @@ selected by ``+test=NAME``.
      - One sentence in the specification, and the step in the metal-only
        flow of K1
      - Specification, section "Spare cells"
+   * - L1
+     - The metal-only flow had no command for a spare flop's clock, reset and
+       scan pins, so the change that the specification expects first, a
+       register in the register file, could not be made with it. Run r28 used
+       only an inverter.
+     - medium
+     - Commands ``spare_flop_clock``, ``spare_flop_reset``,
+       ``spare_flop_scan`` and ``spare_flop``. The flow fails a used spare
+       flop whose clock, reset, scan enable or scan input is still on a tie,
+       and one whose clock joins a gated leaf or a full one.
+     - ``make metal-change-probe``; release 1.5's change file and its
+       sign-off
+   * - L2
+     - ``make metal-signoff`` ran only the layout and logic groups, and
+       ``metal-source`` took the checkout's sources. A metal-only change had
+       never been signed off with its bench, model, mutants, coverage and
+       gate-level simulation, and its sources depended on what was checked
+       out.
+     - medium
+     - ``make signoff`` rebuilds release 1.4, checks its SHA-256, takes
+       release 1.4's own sources from its commit with the patch, and runs
+       every group of the sign-off on the change.
+     - Release 1.5's sign-off from a fresh clone
+   * - L3
+     - The specification said that a released patch is folded into the
+       sources. For a change in metal alone that would leave no sources that
+       build the base layers that the release stands on.
+     - low
+     - A metal-only release keeps its patch in ``eco/`` until the next new
+       layout.
+     - Specification, section "Engineering changes"
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which
