@@ -34,7 +34,7 @@ include tools/tools.mk
         power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
-        metal-base metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-change-probe
+        metal-base metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
 
 all: finish
 
@@ -587,6 +587,15 @@ metal-signoff: metal-change
 	$(MAKE) --no-print-directory metal-report || status=1; \
 	$(MAKE) --no-print-directory metal-change-probe || status=1; \
 	exit $$status
+
+# Document figures of the change's layout. Their outputs are committed.
+metal-figures:
+	cp $(METAL_BUILD)/final/final.png doc/images/layout.png
+	cp $(METAL_BUILD)/reports/spares.png doc/images/spares.png
+	cp $(METAL_BUILD)/reports/metal_change.png doc/images/metal_change.png
+	python3 scripts/pin_table.py $(METAL_BUILD)/handoff/$(DESIGN).lef doc/pin_table.rst
+	python3 scripts/port_requirements.py $(METAL_BUILD)/handoff/$(DESIGN)_slow.lib $(METAL_BUILD)/handoff/$(DESIGN)_fast.lib \
+	  doc/port_requirements.rst
 
 # Continuous integration of the change: the patched copy's bench, mutants and coverage, and its
 # wrap test

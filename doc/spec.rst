@@ -400,9 +400,19 @@ register read it decodes ``cmd_addr`` into a one-hot select of 20 bits (twelve
 registers and eight code words, with ``EVENT_TIME``'s select in a flop of its
 own since release 1.3) in the command's first cycle and registers it,
 and the bridge takes the multiplexer's output as the reply in the second cycle,
-so no address decode stands in the multiplexer's path. For a CIR read it decodes
+so no address decode stands in the multiplexer's path. A write takes effect at
+the end of the command's first cycle, the same cycle in which a read registers
+its select, so a write of 1 to a ``STATUS`` flag clears it at the edge that also
+takes a set from that cycle, and the set wins. For a CIR read it decodes
 the lag, waits for a free cycle of the bank's port B, reads both macros at the
 readout half and returns {Q, I}.
+
+Release 1.5 adds ``STATUS.EVENT_NEW``. Its flop takes the search unit's
+``event_raise``, the condition that loads the event word and raises
+``evt_valid`` at the next edge, so the flag, ``EVENT`` and ``evt_valid`` change
+at one edge. Its next state is ``event_raise | (flag & !(write & is_status &
+cmd_wdata[5]))``, and ``rst_core_n`` clears it through the core's reset
+synchronizer.
 
 Event time
 ~~~~~~~~~~
