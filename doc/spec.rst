@@ -1711,8 +1711,8 @@ The change file has these commands:
      - Joins the flop's clock pin to the nearest ungated leaf net of the
        clock ``DOMAIN`` with fewer than 8 sinks at which its clock arrival
        lies within the spread of the domain's flops at the slow corner, on
-       the placement estimate (design review, finding J2). Leaves whose wire
-       lies on Metal1 to Metal3 are tried first.
+       the placement estimate (design review, finding J2). Only leaves within
+       the spares' reach of 100 µm are tried, nearest first.
    * - ``spare_flop_reset SPARE DOMAIN``
      - Joins the reset pin to the nearest net with room of the reset tree
        that serves most of the domain's flops

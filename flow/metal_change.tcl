@@ -473,8 +473,8 @@ proc clock_spread {domain} {
 }
 
 # spare_flop_clock SPARE DOMAIN: the clock pin joins the nearest ungated leaf net of DOMAIN with
-# fewer than spare_clock_fanout sinks at which the flop's arrival lies within the spread of the
-# domain's flops at the slow corner (design review, finding J2)
+# fewer than spare_clock_fanout sinks, within spare_reach, at which the flop's arrival lies within
+# the spread of the domain's flops at the slow corner (design review, finding J2)
 proc spare_flop_clock {name domain} {
   set inst [taken_flop $name]
   set clock_pin [find_pin $inst CLK]
@@ -488,16 +488,15 @@ proc spare_flop_clock {name domain} {
       lappend leaves $net
     }
   }
-  set inside {}
-  set outside {}
+  # Leaves within the spares' reach, nearest first, since a longer clock wire would break the
+  # antenna ratio and add its own delay (design review, finding M5)
+  set near {}
   foreach net [nearest_net $leaves $inst] {
-    if {[llength [off_change_layers $net]] == 0} {
-      lappend inside $net
-    } else {
-      lappend outside $net
+    if {[net_distance $net $inst] <= $::spare_reach * $::dbu} {
+      lappend near $net
     }
   }
-  foreach net [concat [lrange $inside 0 23] [lrange $outside 0 11]] {
+  foreach net [lrange $near 0 11] {
     connect_held $clock_pin $net
     estimate_parasitics -placement
     set arrival [pin_arrival $clock_pin]

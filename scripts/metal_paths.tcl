@@ -45,28 +45,39 @@ proc worst_into {check pin} {
   return [get_property [lindex $paths 0] slack]
 }
 
-# Changed paths: the endpoints of every path through a used spare's output
+# Changed paths: the endpoints of every path through a used spare's output or through a net
+# that the change touched, so that the other loads of a tapped net count too
 if {$step eq "change"} {
   set spares {}
+  set nets {}
   set handle [open $change_report]
   foreach line [split [read $handle] \n] {
     if {[lindex $line 0] eq "spare"} {
       lappend spares [lindex $line 1]
+    } elseif {[lindex $line 0] eq "rerouted"} {
+      lappend nets [lindex [split $line] 1]
     }
   }
   close $handle
-  if {[llength $spares] == 0} {
-    puts "METAL-PATHS FAIL: $change_report names no used spare"
+  if {[llength $spares] == 0 || [llength $nets] == 0} {
+    puts "METAL-PATHS FAIL: $change_report names no used spare or no touched net"
     exit 1
   }
-  set endpoints {}
+  set points {}
   foreach name $spares {
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-      foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 100 -endpoint_path_count 1] {
-        set endpoint [get_full_name [get_property $path endpoint]]
-        if {$endpoint ni $endpoints} {
-          lappend endpoints $endpoint
-        }
+      lappend points $pin
+    }
+  }
+  foreach name $nets {
+    lappend points [get_nets $name]
+  }
+  set endpoints {}
+  foreach point $points {
+    foreach path [find_timing_paths -path_delay max -through $point -group_path_count 100 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {$endpoint ni $endpoints} {
+        lappend endpoints $endpoint
       }
     }
   }

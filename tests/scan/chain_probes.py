@@ -124,16 +124,17 @@ def check_chains(chains, cells):
                 source = clock_source(drivers, pins.get("GATE_N"))
                 if source != (clock, 0):
                     raise ChainError(f"chain {chain}: lockup {name} is gated from {describe(source)}, not from {clock}")
-    # Spare flops stay out of the chains with their clock and scan pins on their group's ties
-    spares = [name for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and SPARE.match(name)]
+    # A spare flop that a change in metal alone used is in the chain report and checked above.
+    # Every other spare flop stays out of the chains with its clock and scan pins on its group's
+    # ties.
+    spares = [name for name, (cell, _) in cells.items()
+              if SCAN_FLOP.match(cell) and SPARE.match(name) and name not in seen]
     for name in spares:
         group = SPARE.match(name).group(1)
         pins = cells[name][1]
         for pin in ("CLK", "SCD", "SCE"):
             if not re.fullmatch(re.escape(group) + r"_low_\d+", pins.get(pin) or ""):
                 raise ChainError(f"spare flop {name}: {pin} is on {pins.get(pin)}, not on a tie of {group}")
-        if name in seen:
-            raise ChainError(f"spare flop {name} is stitched into a chain")
     unstitched = sorted(name for name, (cell, _) in cells.items()
                         if SCAN_FLOP.match(cell) and name not in seen and name not in spares)
     plain = sorted(name for name, (cell, _) in cells.items() if PLAIN_FLOP.match(cell))
