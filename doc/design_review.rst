@@ -627,6 +627,87 @@ selected by ``+test=NAME``.
      - A metal-only release keeps its patch in ``eco/`` until the next new
        layout.
      - Specification, section "Engineering changes"
+   * - M1
+     - The first patch changed ``rtl/reg_file.sv`` alone. The model kept
+       revision 0x02 and no ``STATUS`` bit 5, and the wrap test and the
+       four-state check compared the ID with 0x50AC02. On the patched RTL the
+       four-state check failed ("ID read returned 50ac0303, expected
+       50ac020w"), so no row of "Where requests meet" on ``EVENT_NEW`` was
+       tested and CI could not pass.
+     - high
+     - The patch in ``eco/`` carries the model (revision 0x03 and the flag),
+       the bench's checks of every new row, and the ID of the wrap test and
+       the four-state check.
+     - Bench run ``event_time`` with its ``EVENT_NEW`` checks, ``make
+       event-time-wrap`` and ``make xcheck`` on the patched copy; mutants and
+       coverage at 30 of 30, 20 of 20, 100% and 100%
+   * - M2
+     - The scan shift simulation stopped on release 1.5's netlist, because
+       its chain check required every spare flop to keep its clock and scan
+       pins on its ties ("spare flop spare_g47_sdfrbpq_1_0: CLK is on
+       clknet_leaf_172_clk_core"). Equivalence runs with ``scan_en`` low, so
+       nothing else covered chain 3's new link.
+     - medium
+     - A spare flop that the chain report stitches is checked as a chain
+       flop. Every other spare flop keeps the tie check.
+     - ``make scan-sim`` on release 1.5's netlist (8 chains, 6,954 flops,
+       869 or 870 each)
+   * - M3
+     - The flag's spares are taken beside ``overrun_flag``, about 490 µm from
+       the event time gate whose enable is ``event_raise``. The tap adds
+       about 490 µm of wire, much of it on Metal4 and Metal5, and the gate's
+       enable loses 0.21 ns of setup slack at the slow corner (1.31 to
+       1.10 ns).
+     - low
+     - Not changed. The enable keeps 1.10 ns, and Metal4 and Metal5 are new
+       masks for the clock leaf in any case. Spares between the gate and the
+       reply word would shorten the branch in a later change.
+     - Change report (wire by net and layer) and the change's path report
+       against release 1.4
+   * - M4
+     - The change's path report listed only endpoints of paths through a used
+       spare's output, not the other loads of the tapped nets (the gate enable
+       of M3) nor the flops on the joined clock leaf (hold at
+       ``code_neg_count[1]``'s scan input falls from 0.19 to 0.17 ns at the
+       fast corner).
+     - low
+     - The report takes the endpoints of every path through a touched net and
+       the data inputs of the flops on a touched clock leaf, at both corners,
+       each against release 1.4. Nets that the router only moved are judged
+       by the sign-off's timing alone.
+     - ``make metal-report`` on release 1.5
+   * - M5
+     - ``spare_flop_clock`` tried every leaf routed on Metal1 to Metal3 before
+       any other, however far. In the trial it tried 19 leaves 410 to
+       1,479 µm away before the leaf at 86 µm, and one at 507 µm missed the
+       spread by only 0.037 ns. Taken, it would have needed about 500 µm of
+       clock wire, twice the antenna length of the section "Spare cells".
+       ``tap`` orders its nets the same way.
+     - low
+     - ``spare_flop_clock`` tries only leaves within the spares' reach of
+       100 µm, nearest first. ``tap`` is unchanged and stays open: the change
+       report shows the length of every tapped net.
+     - Release 1.5's change made again with the new order: the same leaf and
+       the same routed DEF
+
+The review of release 1.5's plan also found these cases sound. A set and a
+clear in one cycle leave the flag set, because the spares build
+``event_raise | (flag & !(write & is_status & cmd_wdata[5]))``. A read whose
+reply is taken at the edge that sets the flag returns 0 with the old event
+word, and the next read returns 1. ``RUNNING`` holds through ``window_done``,
+which is high in the cycle after ``event_raise``, so no read returns
+``RUNNING`` = 0 before that event's flag. The flop's reset comes from the same
+reset tree as ``overrun_flag`` (the scan-mode reset multiplexer), and neither
+``rst_reg_n`` nor ``rst_adc_n`` reaches it. In release 1.4's netlist ``_04151_``
+is ``event_raise``, ``_01954_`` is ``!(write & is_status)``, ``net3819`` is
+``!(cmd_we | cir_req)``, and ``_03512_`` and ``_03578_`` are the whole reply
+bits 5 and 8. No tapped net has more than 8 loads, and none is an ``evt_*``
+port net. On the extracted views the new flop's clock arrives within the
+clk_core spread at both corners, and the reply bits keep 1.22 ns (bit 8) and
+1.77 ns (bit 5) of setup slack at the slow corner. The hand-off views of
+release 1.4 and of the change show the same hold misses at the first scan
+input of eight chains, which the views time against a scan input delay of 0
+(integration notes, section "Port timing": ``scan_in`` needs up to 0.43 ns of hold at the pins).
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

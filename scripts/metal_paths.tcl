@@ -69,10 +69,21 @@ if {$step eq "change"} {
       lappend points $pin
     }
   }
-  foreach name $nets {
-    lappend points [get_nets $name]
-  }
   set endpoints {}
+  foreach name $nets {
+    set net [get_nets $name]
+    lappend points $net
+    # Flops clocked from a touched leaf
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        foreach data [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+          if {[get_property $data lib_pin_name] in {D SCD} && [get_full_name $data] ni $endpoints} {
+            lappend endpoints [get_full_name $data]
+          }
+        }
+      }
+    }
+  }
   foreach point $points {
     foreach path [find_timing_paths -path_delay max -through $point -group_path_count 100 -endpoint_path_count 1] {
       set endpoint [get_full_name [get_property $path endpoint]]
