@@ -6,8 +6,26 @@ the chip carries one copy. This page gives what the chip needs to place,
 connect, time and test it. The ports and registers are specified in the page
 *Messina-PAC interface*, and the design in *Messina-PAC design specification*.
 
-Changes in release 1.4
+Changes in release 1.5
 ----------------------
+
+Release 1.5 is a change in metal alone on release 1.4. It adds ``STATUS`` bit 5,
+``EVENT_NEW``, and raises ``ID``'s revision field to 0x03 (interface page,
+sections "Search and events" and "Registers"). Every cell, filler and pin shape, the outline,
+the ports and the power grid's top layers (TopVia1, TopMetal1, TopVia2,
+TopMetal2) are those of release 1.4. The change rewires 11 spare cells on
+Metal1 to Metal5, so the masks of Metal1 to Metal5 and Via1 to Via4 are new. The
+chip team must take these from release 1.5:
+
+- the GDS, the netlist, the SPEF and Liberty views and the abstract, since
+  wires changed and one flop was added to the functional netlist,
+- new scan patterns, because spare flop ``spare_g47_sdfrbpq_1_0`` now holds
+  ``EVENT_NEW`` and sits in chain 3 between ``u_code.code_rotated[47]`` and
+  ``u_code.code_rotated[17]``. The chains hold 869 or 870 flops each, 6,954
+  in all, so a shift still needs 870 cycles.
+
+Software can tell release 1.5 from release 1.4 by ``ID``'s revision field.
+
 
 Release 1.4 is a new layout of release 1.3's design, with spare cells for
 changes in metal alone. The function, the registers, the ports, the pin shapes
@@ -319,8 +337,8 @@ held low in functional mode.
 Each chain starts and ends on a ``clk_core`` flop. Six chains take in a
 segment of ``clk_adc`` or ``clk_reg`` flops, entered and left from ``clk_core``
 through a lockup latch each way, so twelve latches in all (run r25). The
-chains hold 869 or 870 flops each, and the 178 spare flops are in none of
-them. The section "Test clocks" above gives how
+chains hold 869 or 870 flops each. The spare flop that release 1.5 uses is in
+chain 3, and the other 177 spare flops are in none of them. The section "Test clocks" above gives how
 shift and capture are to be clocked. A simulation of the final netlist shifts
 patterns through all eight chains (``make scan-sim``).
 

@@ -1756,6 +1756,56 @@ not touch (see the section "Release 1.5" below). Every group runs, with the
 patched bench and model, so the bench, coverage, mutants and gate-level
 simulation judge the changed function.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 adds ``STATUS.EVENT_NEW`` and raises ``ID``'s revision to 0x03 in
+metal alone on release 1.4. Its patch is ``eco/release_1_5.patch`` and its
+change file ``eco/release_1_5.tcl``, which takes 11 spares from three groups:
+
+- the flag: a scan flop, two inverters, a NAND2 and an A21OI of ``spare_g47``
+  beside ``overrun_flag``. The flop's D is ``event_raise | (flag & !(write &
+  is_status & cmd_wdata[5]))``, from the event time gate's enable (``event_raise``),
+  the other flags' decode of a ``STATUS`` write and a buffered copy of
+  ``cmd_wdata[5]``. ``spare_flop`` puts its clock on the ungated leaf
+  ``clknet_leaf_172_clk_core`` 86 µm away, its reset on the core's reset tree
+  and the flop into chain 3.
+- ``STATUS`` bit 5: the NAND3 that ends the reply word's bit 5 keeps its
+  inputs. An inverter and a NAND2 of ``spare_g83`` merge its output with a NAND3
+  of ``read_select[2]``, the flag and the register-read qualifier
+  ``!(cmd_we | cir_req)``, and the reply flop's D moves to the NAND2. Taking
+  the NAND3's inputs into a NAND4 instead would have routed again three nets of
+  up to 800 µm that run from the banks on Metal4.
+- ``ID`` bit 8: the same merge on bit 8 with a NAND2 of ``read_select[0]`` and
+  the qualifier, from ``spare_g83`` and ``spare_g58``.
+
+We first held the change to Metal1 to Metal3, so that only five masks would be
+made again. That does not work. The router routes again every net with wire
+above its top layer, 8,774 nets in a trial. The leaves of the clock tree near
+the register file run on Metal4 and Metal5, so the spare flop's clock must
+join a net with wire there, and a net held to lower layers loses its upper
+wire when the global router reroutes it. The change therefore lets nets that
+only gain a pin keep their wire, holds new nets and nets already below Metal4
+to Metal2 and Metal3, and lets the router extend the others on any signal layer.
+The router also moves a few neighbouring wires to make way. Metal1 to Metal5
+and Via1 to Via4 are new masks, and the sign-off keeps TopVia1, TopMetal1,
+TopVia2 and TopMetal2, the power grid's top layers, with the base layers.
+
+Run r29 gave these figures (``make metal-report``). No cell was added,
+removed, resized or moved, and no filler changed. The change touched 30 nets
+and the router moved 8 more. It added 2,696.5 µm of wire (821.7 µm on Metal2,
+1,285.9 µm on Metal3, 189.4 µm on Metal4 and 394.1 µm on Metal5) and removed
+513.4 µm. Over the 145 endpoints of paths through the touched nets, reply bit 8
+lost most setup slack at the slow corner (2.133 to 1.216 ns), the event time
+gate's enable went from 1.310 to 1.104 ns, and no hold slack fell by more than
+0.056 ns. The flag's flop has 0.135 ns of hold at its scan input at the fast
+corner. After the change 2,748 spares are left, 177 of them flops, and 86 of the
+89 groups are untouched.
+
+.. image:: images/metal_change.png
+   :width: 600
+   :alt: Release 1.5's spares and new wires over release 1.4's layout
+
 Release 1.3 was the last change made with the flow that adds cells. Its patch
 added ``EVENT_TIME`` on release 1.2 (commit d140939, final DEF
 ``f2429fe339c1f68a...``), and run r23 gave these figures. The patch held 101 registers (98 flops and 3 clock gates)

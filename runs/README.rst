@@ -315,6 +315,20 @@ the workload run at the typical corner.
      - 881,325 (37,464 of spares)
      -
 
+   * - `r29 <r29_release_1_5.rst>`_
+     - 81bd4e4
+     - release 1.5 candidate, a change in metal alone on release 1.4: sign-off
+       PASS (30 passed) with ``--record``, 11 spares, 0 cells added, removed,
+       resized or moved; the scan shift simulation failed on the used spare
+       flop until its chain check was corrected
+     - 1.133
+     - 0
+     - 0.133
+     - 0
+     - 0
+     - 881,325 (37,464 of spares)
+     - 53.05 (61.08 with glitches)
+
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
 

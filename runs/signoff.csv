@@ -27,3 +27,17 @@ messina_pac_eco,setup_slack_ns,0.503905
 messina_pac_eco,synth_cells,37218
 messina_pac_eco,timed_endpoints,31433
 messina_pac_eco,wire_length_um,3.45258e+06
+messina_pac_metal,bench_sample_rate_msps,499.25
+messina_pac_metal,cell_area_um2,881325
+messina_pac_metal,core_area_um2,2.30929e+06
+messina_pac_metal,die_area_um2,2.32617e+06
+messina_pac_metal,excepted_endpoints,1920
+messina_pac_metal,exceptions,14
+messina_pac_metal,hold_slack_ns,0.133171
+messina_pac_metal,max_delays_ns,7.142
+messina_pac_metal,period_ns,7.142
+messina_pac_metal,power_mw,53.0528
+messina_pac_metal,setup_slack_ns,1.13326
+messina_pac_metal,synth_cells,37111
+messina_pac_metal,timed_endpoints,31439
+messina_pac_metal,wire_length_um,3.29962e+06
