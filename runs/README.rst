@@ -329,6 +329,18 @@ the workload run at the typical corner.
      - 881,325 (37,464 of spares)
      - 53.05 (61.08 with glitches)
 
+   * - `r30 <r30_release_1_5_handoff.rst>`_
+     - 3450894
+     - release 1.5: sign-off PASS with ``--release`` from a fresh clone, same
+       DEF as r29, ``frozen``, goals and record checks passed, own checks pass
+     - 1.133
+     - 0
+     - 0.133
+     - 0
+     - 0
+     - 881,325 (37,464 of spares)
+     - 53.05 (61.08 with glitches)
+
 ``signoff.csv`` holds the figures of the last full sign-off run, written by its
 ``--record`` option.
 
