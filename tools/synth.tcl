@@ -6,10 +6,10 @@ set_thread_count $env(THREADS)
 
 # Libraries
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/$env(MACRO)_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$env(MACRO).lef
 
 # Cells kept from logic
 # Delay cells are left to hold repair in layout, scan flops and lockup latches

@@ -2,7 +2,7 @@
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+             $(KIT_REF)/sg13g2_sram/lib/$(MACRO)_slow_1p08V_125C.lib
 
 # Versions, so that a new tool redoes its stages
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; poppy --version 2>&1; eqcheck --version 2>&1)
@@ -10,7 +10,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; poppy --
 # Synthesis
 # An empty SAMPLE_W keeps the RTL's default.
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) SAMPLE_W=$(SAMPLE_W) THREADS=$(THREADS) SDC_FILE=$(SDC_FUNC) \
+SYNTHESIZE = SYNTH_DIR=$(SYNTH_DIR) SAMPLE_W=$(SAMPLE_W) THREADS=$(THREADS) SDC_FILE=$(SDC_FUNC) MACRO=$(MACRO) \
              DESIGN_FILES="$(RTL)" gatesyn $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Layout: one stage script, or any other script that runs in the layout tool
@@ -24,7 +24,8 @@ SIM_MODELS := -DFUNCTIONAL -nospecify \
               -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-              -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+              -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+              -v $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 SIMULATE = poppy sim --top $(BENCH_TOP) --seed $(SEED) $(SIM_MODELS) $(BENCH_FILES) $(RTL) $(BENCH_ARGS)
 
 # Equivalence of the placed netlist with the RTL
