@@ -6,20 +6,27 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 DESIGN := messina_pac
-BUILD := build/$(DESIGN)
+# The block: the eight-macro block, or the derivative with four 256x32 macros
+# (make BLOCK=messina_pac_w32 ...). Both have the top module messina_pac.
+BLOCK ?= messina_pac
+DESIGN_FILE := $(if $(filter messina_pac_w32,$(BLOCK)),design_w32.json,design.json)
+BUILD := build/$(BLOCK)
 SYNTH_DIR ?= $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 FLOW_DIR ?= flow
 THREADS ?= 8
 SAMPLE_W ?=
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+export FLOW_BLOCK := $(BLOCK)
 # A recorded release run: make signoff SIGNOFF_ARGS='--record --release'
 SIGNOFF_ARGS ?=
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))$(1)))')
+RTL := $(call design_key,["files"])
+BENCH_TOP := $(call design_key,["bench"]["top"])
+BENCH_FILES := $(call design_key,["bench"]["files"])
+MACRO := $(call design_key,["macros"])
 SEED ?= 1
 BENCH_ARGS ?= +test=workload
 
@@ -34,7 +41,7 @@ include tools/tools.mk
         power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
-        metal-base metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
+        fold-proof fold-equivalence metal-base metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
 
 all: finish
 
@@ -49,7 +56,7 @@ $(1): $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call stamp_rule,$(SYNTH_DIR)/synth.sha,design.json $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) constraints/common.sdc constraints/crossings.sdc,$(SAMPLE_W) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(SYNTH_DIR)/synth.sha,$(DESIGN_FILE) $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) constraints/common.sdc constraints/crossings.sdc,$(SAMPLE_W) $(TOOL_VERSIONS)))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -120,7 +127,7 @@ finish: $(FINAL)
 
 # Hand-off views
 HANDOFF := $(BUILD)/handoff
-$(eval $(call stamp_rule,$(STAMPS)/views.sha,$(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/flatten_sdc.py scripts/check_abstract.tcl scripts/check_views.tcl signoff/$(DESIGN).limits.toml $(FINAL),$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(STAMPS)/views.sha,$(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/flatten_sdc.py scripts/check_abstract.tcl scripts/check_views.tcl signoff/$(BLOCK).limits.toml $(FINAL),$(TOOL_VERSIONS)))
 
 # Each corner's timing view is written in a session of its own, so that no
 # other corner's delays leak into it.
@@ -270,7 +277,7 @@ early: $(BUILD)/4_place.def
 
 # Equivalence of the placed netlist with the RTL
 EQ_DIR := $(BUILD)/equivalence
-$(eval $(call stamp_rule,$(STAMPS)/equivalence.sha,design.json $(RTL) $(EQ_JOB_TEMPLATE) scripts/remove_output_port.py $(BUILD)/4_place.v $(SYNTH_DIR)/synth.v,$(SAMPLE_W) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(STAMPS)/equivalence.sha,$(DESIGN_FILE) $(RTL) $(EQ_JOB_TEMPLATE) scripts/remove_output_port.py $(BUILD)/4_place.v $(SYNTH_DIR)/synth.v,$(SAMPLE_W) $(TOOL_VERSIONS)))
 
 $(EQ_DIR)/pass: $(STAMPS)/equivalence.sha
 	rm -rf $(EQ_DIR)
@@ -283,6 +290,16 @@ $(EQ_DIR)/pass: $(STAMPS)/equivalence.sha
 	touch $@
 
 equivalence: $(EQ_DIR)/pass
+
+# A netlist (FOLD_NET, with its synthesis stages) against the reference of the RTL given
+fold-equivalence:
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(EQ_REFERENCE)
+	python3 scripts/remove_output_port.py $(DESIGN) scan_out $(FOLD_NET) $(EQ_DIR)/in/net.v
+	cp -r $(FOLD_STAGES) $(EQ_DIR)/in/stages
+	$(EQ_JOB)
+	$(EQUIVALENCE)
 
 # Testbench and continuous integration
 BENCH_CHECKS := lock,design,bench,mutants,coverage
@@ -377,13 +394,15 @@ wrap-probe:
 	@echo "wrap-probe: the wrap test fails release 1.2's RTL"
 
 # Spare cells
-# The report reads a layout's DEF against the plan in flow/spare_plan.tcl: groups by region,
+# The report reads a layout's DEF against the block's plan (flow/spare_plan.tcl, or
+# flow/spare_plan_w32.tcl for the derivative): groups by region,
 # cells by type, tied inputs, unloaded outputs, flop pins, padding, fixed places and the
 # distance from each logic cell to the nearest complete group. The probe runs it on a copy of
 # the placed layout with one spare removed and one spare input left floating, and must see
 # it fail on both.
-SPARE_REPORT = python3 scripts/spare_report.py --plan flow/spare_plan.tcl --lef $(PLATFORM_LEFS)
-PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+SPARE_PLAN := $(if $(filter messina_pac_w32,$(BLOCK)),flow/spare_plan_w32.tcl,flow/spare_plan.tcl)
+SPARE_REPORT = python3 scripts/spare_report.py --plan $(SPARE_PLAN) --lef $(PLATFORM_LEFS)
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(MACRO).lef
 .PHONY: spare-report spare-report-place spare-probe
 
 spare-report: $(FINAL)
@@ -435,8 +454,9 @@ ECO_BASE := $(ECO)/base
 ECO_SOURCE := $(ECO)/source
 ECO_BUILD := $(ECO)/$(DESIGN)
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
-ECO_BENCH_FILES := $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES))
+eco_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))$(1)))')
+ECO_RTL = $(call eco_key,["files"])
+ECO_BENCH_FILES = $(call eco_key,["bench"]["files"])
 ECO_THREADS := 8
 ECO_BASE_COMMIT ?=
 ECO_BASE_DEF_SHA256 ?=
@@ -446,7 +466,7 @@ eco_parameters = @test -n "$(ECO_BASE_COMMIT)" -a -n "$(ECO_BASE_DEF_SHA256)" -a
   { echo "ECO FAIL: give ECO_BASE_COMMIT, ECO_BASE_DEF_SHA256 and ECO_PATCH"; exit 1; }
 
 # The change's layout, and the flow from its RTL through placement
-eco_variables = BUILD=$(1) SYNTH_DIR=$(1)/synth RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
+eco_variables = BUILD=$(1) SYNTH_DIR=$(1)/synth DESIGN_FILE=$(ECO_SOURCE)/design.json RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_BENCH_FILES)" \
                 SIGNOFF_CONFIG=$(ECO_CONFIG) XCHECK_BENCH=$(ECO_SOURCE)/tests/xcheck/xcheck_tb.sv \
                 WRAP_FILES="$(ECO_SOURCE)/model/pac_model_pkg.sv $(ECO_SOURCE)/tests/event_time/event_time_wrap_tb.sv"
 ECO_MAKE = $(MAKE) --no-print-directory $(call eco_variables,$(ECO_BUILD)) ECO_LAYOUT=1
@@ -526,29 +546,46 @@ METAL := build/metal
 METAL_SOURCE := $(METAL)/source
 METAL_BUILD := $(METAL)/$(DESIGN)
 METAL_CONFIG := signoff/$(DESIGN)_metal.toml
-METAL_RTL := $(addprefix $(METAL_SOURCE)/,$(RTL))
-METAL_BENCH_FILES := $(addprefix $(METAL_SOURCE)/,$(BENCH_FILES))
+# The copy's own file lists, read once make metal-source has written them
+metal_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_SOURCE)/design.json"))$(1)))')
+METAL_RTL = $(call metal_key,["files"])
+METAL_BENCH_FILES = $(call metal_key,["bench"]["files"])
 
-metal_variables = BUILD=$(METAL_BUILD) SYNTH_DIR=$(METAL_BUILD)/synth RTL="$(METAL_RTL)" BENCH_FILES="$(METAL_BENCH_FILES)" \
+metal_variables = BUILD=$(METAL_BUILD) SYNTH_DIR=$(METAL_BUILD)/synth DESIGN_FILE=$(METAL_SOURCE)/design.json \
+  RTL="$(METAL_RTL)" BENCH_FILES="$(METAL_BENCH_FILES)" \
   SIGNOFF_CONFIG=$(METAL_CONFIG) XCHECK_BENCH=$(METAL_SOURCE)/tests/xcheck/xcheck_tb.sv \
   WRAP_FILES="$(METAL_SOURCE)/model/pac_model_pkg.sv $(METAL_SOURCE)/tests/event_time/event_time_wrap_tb.sv" \
-  METAL_LAYOUT=1 METAL_START=$(abspath $(BUILD)/final) METAL_CHANGE=$(abspath $(METAL_CHANGE)) \
-  METAL_CHAINS=$(abspath $(BUILD)/reports/scan_chains.txt)
+  METAL_LAYOUT=1 METAL_START=$(abspath $(METAL_BASE_BUILD)/final) METAL_CHANGE=$(abspath $(METAL_CHANGE)) \
+  METAL_CHAINS=$(abspath $(METAL_BASE_BUILD)/reports/scan_chains.txt)
 METAL_MAKE = $(MAKE) --no-print-directory $(metal_variables)
 
-# Base: release 1.4's final layout and views, from this checkout
-metal-base: views
-	@sha=$$(sha256sum < $(BUILD)/final/final.def | cut -d' ' -f1); \
+# Base: release 1.4's final layout and views, built by make in a copy of release 1.4's own
+# commit with its fixed thread count. The checkout's RTL and flow have moved on since (the patch
+# folded into the RTL, the derivative), so they no longer build release 1.4.
+METAL_BASE_DIR := build/releases/release_1_4
+METAL_BASE_BUILD := $(METAL_BASE_DIR)/source/build/$(DESIGN)
+RELEASE_1_4_THREADS := 8
+
+metal-base: metal-commit
+	@if [ "$$(cat $(METAL_BASE_DIR)/commit 2>/dev/null)" != "$(METAL_BASE_COMMIT)" ]; then \
+	  rm -rf $(METAL_BASE_DIR) && mkdir -p $(METAL_BASE_DIR)/source && \
+	  git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE_DIR)/source && \
+	  echo $(METAL_BASE_COMMIT) > $(METAL_BASE_DIR)/commit; fi
+	MAKEFLAGS= $(MAKE) -C $(METAL_BASE_DIR)/source views THREADS=$(RELEASE_1_4_THREADS)
+	@sha=$$(sha256sum < $(METAL_BASE_BUILD)/final/final.def | cut -d' ' -f1); \
 	if [ "$$sha" != "$(METAL_BASE_DEF_SHA256)" ]; then \
 	  echo "METAL-BASE FAIL: the final DEF has SHA-256 $$sha, not release 1.4's $(METAL_BASE_DEF_SHA256)"; exit 1; fi; \
 	echo "METAL-BASE PASS: the final DEF is release 1.4's ($(METAL_BASE_DEF_SHA256))"
 
-# Sources: release 1.4's own, from its commit, with the patch
-metal-source:
+# Release 1.4's commit, which a shallow clone must first fetch
+metal-commit:
 	@git cat-file -e $(METAL_BASE_COMMIT)^{commit} 2>/dev/null || \
 	  { [ "$$(git rev-parse --is-shallow-repository)" = true ] && git fetch -q --unshallow; } || true
 	@git cat-file -e $(METAL_BASE_COMMIT)^{commit} 2>/dev/null || \
 	  { echo "METAL-SOURCE FAIL: this checkout does not hold release 1.4 ($(METAL_BASE_COMMIT))"; exit 1; }
+
+# Sources: release 1.4's own, from its commit, with the patch
+metal-source: metal-commit
 	rm -rf $(METAL_SOURCE)
 	mkdir -p $(METAL_SOURCE)
 	git archive $(METAL_BASE_COMMIT) design.json rtl tb model tests | tar -x -C $(METAL_SOURCE)
@@ -569,13 +606,13 @@ metal-change: metal-base metal-synth
 # Change report: spares used, nets touched, wire by layer, mask layers against release 1.4's GDS,
 # spares left, slack of the changed paths against release 1.4, and a picture
 metal-report:
-	python3 scripts/metal_change_report.py --start-def $(BUILD)/final/final.def --def $(METAL_BUILD)/final/final.def \
-	  --start-gds $(BUILD)/final/final.gds --gds $(METAL_BUILD)/final/final.gds \
+	python3 scripts/metal_change_report.py --start-def $(METAL_BASE_BUILD)/final/final.def --def $(METAL_BUILD)/final/final.def \
+	  --start-gds $(METAL_BASE_BUILD)/final/final.gds --gds $(METAL_BUILD)/final/final.gds \
 	  --change $(METAL_BUILD)/reports/metal_change.rpt --plan flow/spare_plan.tcl --lef $(PLATFORM_LEFS) \
 	  --layers Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5 \
 	  --report $(METAL_BUILD)/reports/metal_change_report.rst --picture $(METAL_BUILD)/reports/metal_change.png
 	for corner in slow fast; do for step in change base; do \
-	  BASE_BUILD=$(BUILD) FLOW_BUILD=$(METAL_BUILD) PATHS_CORNER=$$corner PATHS_STEP=$$step QT_QPA_PLATFORM=offscreen \
+	  BASE_BUILD=$(METAL_BASE_BUILD) FLOW_BUILD=$(METAL_BUILD) PATHS_CORNER=$$corner PATHS_STEP=$$step QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/metal_paths.tcl || exit 1; \
 	done; done
 
@@ -587,6 +624,15 @@ metal-signoff: metal-change
 	$(MAKE) --no-print-directory metal-report || status=1; \
 	$(MAKE) --no-print-directory metal-change-probe || status=1; \
 	exit $$status
+
+# Fold of release 1.5's patch into this checkout's sources: the netlist of the eight-macro RTL
+# against release 1.5's RTL, which is release 1.4's with the patch applied
+FOLD_DIR := build/fold
+
+fold-proof: metal-source
+	$(MAKE) --no-print-directory synth BLOCK=$(DESIGN)
+	$(MAKE) --no-print-directory fold-equivalence RTL="$(METAL_RTL)" EQ_DIR=$(FOLD_DIR) \
+	  FOLD_NET=build/$(DESIGN)/synth/synth.v FOLD_STAGES=build/$(DESIGN)/synth/stages
 
 # Document figures of the change's layout. Their outputs are committed.
 metal-figures:
@@ -607,11 +653,11 @@ metal-ci: metal-source
 # must fail before anything is routed.
 METAL_PROBE := $(PROBE_DIR)/metal_change
 metal_probe_run = FLOW_BUILD=$(METAL_PROBE)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_FLOW) $(LAYOUT_HOOKS) $(METAL_LAYER_HOOK) \
-  METAL_START=$(BUILD)/final METAL_CHAINS=$(BUILD)/reports/scan_chains.txt METAL_CHANGE=tests/metal_change/$(1).tcl \
+  METAL_START=$(METAL_BASE_BUILD)/final METAL_CHAINS=$(METAL_BASE_BUILD)/reports/scan_chains.txt METAL_CHANGE=tests/metal_change/$(1).tcl \
   $(LAYOUT) -log $(METAL_PROBE)/$(1).log $(FLOW_DIR)/metal_change.tcl > $(METAL_PROBE)/$(1).out 2>&1
 METAL_PROBES := no_spare_master new_cell flop_tied flop_gated_leaf flop_full_leaf
 
-metal-change-probe: $(FINAL)
+metal-change-probe: metal-base
 	@mkdir -p $(METAL_PROBE)
 	@for probe in $(METAL_PROBES); do \
 	  if $(call metal_probe_run,$$probe); then echo "metal-change-probe: the change passed $$probe"; exit 1; fi; \

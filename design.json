@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_256x16.sv",
+    "rtl/memory_2x16/acc_memory.sv",
     "rtl/rxa_input.sv",
     "rtl/sample_fifo.sv",
     "rtl/rxb_pipe.sv",

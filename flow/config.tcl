@@ -65,8 +65,8 @@ set channel_rows 18
 set gap_min 40.0
 
 # Instance names in the flat netlist
-set macro_i_pattern {u_bank*.u_sram_i.*}
-set macro_q_pattern {u_bank*.u_sram_q.*}
+set macro_components {I Q}
+set macro_patterns {I u_bank*.u_sram_i.* Q u_bank*.u_sram_q.*}
 set chain_b_first {u_rxb.stage1_q*}
 set chain_b_second {u_rxb.stage2_q*}
 
@@ -239,3 +239,9 @@ proc report_slack_by_clock {stage} {
 
 source $flow_dir/yield_rules.tcl
 source $flow_dir/spare_plan.tcl
+
+# Settings of the derivative, on top of the eight-macro block's
+set block [env_or FLOW_BLOCK $design]
+if {$block ne $design} {
+  source $flow_dir/$block.tcl
+}

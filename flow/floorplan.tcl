@@ -19,26 +19,31 @@ proc fail {message} {
 }
 
 # Macros by master and name
+# The eight-macro block has an I and a Q macro a bank, the derivative one macro a bank
+# that holds both.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
     lappend macros $inst
   }
 }
-if {[llength $macros] != 8} {
-  fail "expected 8 instances of $macro_master, found [llength $macros]"
+set macro_count [expr {[llength $macro_components] * 4}]
+if {[llength $macros] != $macro_count} {
+  fail "expected $macro_count instances of $macro_master, found [llength $macros]"
 }
 foreach inst $macros {
   set name [$inst getName]
   if {![regexp {u_bank([0-3])} $name -> bank]} {
     fail "macro $name is not under u_bank0..u_bank3"
   }
-  if {[string match $macro_i_pattern $name]} {
-    set component I
-  } elseif {[string match $macro_q_pattern $name]} {
-    set component Q
-  } else {
-    fail "macro $name matches neither $macro_i_pattern nor $macro_q_pattern"
+  set component ""
+  foreach {candidate pattern} $macro_patterns {
+    if {[string match $pattern $name]} {
+      set component $candidate
+    }
+  }
+  if {$component eq ""} {
+    fail "macro $name matches none of $macro_patterns"
   }
   if {[info exists macro_at($bank,$component)]} {
     fail "two $component macros in bank $bank"
@@ -65,7 +70,7 @@ foreach inst [$block getInsts] {
 set macro_master_obj [$db findMaster $macro_master]
 set macro_width [expr {[$macro_master_obj getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master_obj getHeight] / double($dbu)}]
-set macro_area [expr {8 * $macro_width * $macro_height}]
+set macro_area [expr {$macro_count * $macro_width * $macro_height}]
 
 # Outline from utilization
 # A margin of one row and two sites keeps the rails inside the die.
@@ -122,6 +127,9 @@ set layout_kind strip
 if {$core_width < $strip_width} {
   set layout_kind narrow
 }
+if {$macro_count == 4} {
+  set layout_kind rows
+}
 
 proc place_macro_at {inst x y orient} {
   $inst setOrient $orient
@@ -156,6 +164,44 @@ if {$layout_kind eq "strip"} {
       [um $gap_east] [um $strip_top]]
     $loose setSoft
   }
+} elseif {$layout_kind eq "rows"} {
+  # Two rows of two at the south edge, banks 0 and 1 below the channel with their pins up,
+  # banks 2 and 3 above it with their pins down. The gaps at the west edge, in the middle and
+  # at the east edge share the width that the macros leave, in the ratio of row_gaps.
+  set north_y [expr {$channel_top + $macro_halo_pins}]
+  set spare_width [expr {$core_width - 2 * $macro_width}]
+  set weight [expr {[tcl::mathop::+ {*}$row_gaps]}]
+  lassign [lmap part $row_gaps {expr {$spare_width * $part / double($weight)}}] gap_west gap_middle gap_east
+  set column_x(0) [expr {$left + round($gap_west / $site_width) * $site_width}]
+  set column_x(1) [expr {$right - round($gap_east / $site_width) * $site_width - $macro_width}]
+  set column_x(1) [expr {round($column_x(1) / 0.005) * 0.005}]
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set column [expr {$bank % 2}]
+    if {$bank < 2} {
+      place_macro_at $macro_at($bank,IQ) $column_x($column) $bottom MX
+    } else {
+      place_macro_at $macro_at($bank,IQ) $column_x($column) $north_y R0
+    }
+  }
+  set strip_top [expr {$north_y + $macro_height}]
+  puts [format "FLOORPLAN rows: gaps %.2f, %.2f and %.2f um, channel %.2f um (%d rows), strip top %.2f um" \
+    [expr {$column_x(0) - $left}] [expr {$column_x(1) - $column_x(0) - $macro_width}] \
+    [expr {$right - $column_x(1) - $macro_width}] [expr {$north_y - $bottom - $macro_height}] $channel_rows $strip_top]
+
+  # Mouths of the channel
+  # Each gap keeps a corridor beside the channel free of cells, where the buses turn into it.
+  set mouths [list [list $left $column_x(0)] \
+    [list [expr {$column_x(0) + $macro_width}] $column_x(1)] [list [expr {$column_x(1) + $macro_width}] $right]]
+  foreach mouth $mouths {
+    lassign $mouth gap_west gap_east
+    if {$gap_east - $gap_west < 1.0} {
+      continue
+    }
+    set corridor [expr {min($mouth_width, $gap_east - $gap_west)}]
+    set center [expr {($gap_west + $gap_east) / 2.0}]
+    odb::dbBlockage_create $block [um [expr {$center - $corridor / 2}]] [um [expr {$bottom + $macro_height}]] \
+      [um [expr {$center + $corridor / 2}]] [um $north_y]
+  }
 } else {
   # Narrow arrangement at the south centre
   set gap [expr {2 * $macro_halo_other}]
@@ -181,8 +227,20 @@ if {$layout_kind eq "strip"} {
 set die_right [expr {$core_margin_x * 2 + $core_width}]
 foreach layer_name {Metal1 Metal2 Metal3 Metal4} {
   set layer [[$db getTech] findLayer $layer_name]
-  odb::dbObstruction_create $block $layer 0 0 [um $left] [um [expr {$strip_top + $macro_halo_other}]]
-  odb::dbObstruction_create $block $layer [um $right] 0 [um $die_right] [um [expr {$strip_top + $macro_halo_other}]]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] <= [um $left]} {
+      odb::dbObstruction_create $block $layer 0 0 [um $left] [um [expr {$strip_top + $macro_halo_other}]]
+      break
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMax] >= [um $right]} {
+      odb::dbObstruction_create $block $layer [um $right] 0 [um $die_right] [um [expr {$strip_top + $macro_halo_other}]]
+      break
+    }
+  }
 }
 
 # Halos

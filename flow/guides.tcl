@@ -89,7 +89,29 @@ proc guide_areas {block} {
   set north_band 180.0
   set areas [dict create]
 
-  for {set bank 0} {$bank < 4} {incr bank} {
+  # One macro a bank: each bank's logic takes the half of the channel at its own pins, and
+  # the lanes stand over their banks' columns, west to east lanes 0, 2, 1 and 3.
+  if {[llength $column(0)] == 4} {
+    set south_top [expr {min([lindex $column(0) 3], [lindex $column(1) 3]) / double($dbu)}]
+    set north_bottom [expr {max([lindex $column(2) 1], [lindex $column(3) 1]) / double($dbu)}]
+    set channel_middle [expr {($south_top + $north_bottom) / 2}]
+    set slot [expr {$width / 4}]
+    set slot_of {0 0 1 2 2 1 3 3}
+    for {set bank 0} {$bank < 4} {incr bank} {
+      lassign $column($bank) x1 y1 x2 y2
+      set x1 [expr {$x1 / double($dbu)}]
+      set x2 [expr {$x2 / double($dbu)}]
+      if {$bank < 2} {
+        dict set areas u_bank$bank [list $x1 [expr {$south_top + 10}] $x2 $channel_middle]
+      } else {
+        dict set areas u_bank$bank [list $x1 $channel_middle $x2 [expr {$north_bottom - 10}]]
+      }
+      set lane_slot [dict get $slot_of $bank]
+      dict set areas u_lane$bank [list [expr {$left + $lane_slot * $slot}] $strip_top \
+        [expr {$left + ($lane_slot + 1) * $slot}] [expr {$top - $north_band}]]
+    }
+  }
+  for {set bank 0} {$bank < 4 && [llength $column(0)] == 8} {incr bank} {
     lassign [lsort -integer [lmap {x1 y1 x2 y2} $column($bank) {set x1}]] x1
     lassign [lsort -integer -decreasing [lmap {x1 y1 x2 y2} $column($bank) {set x2}]] x2
     set ys [lsort -integer [concat {*}[lmap {x1 y1 x2 y2} $column($bank) {list $y1 $y2}]]]

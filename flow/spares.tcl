@@ -76,22 +76,41 @@ proc spare_centres {block} {
     }
   }
   set columns_x [lsort -real -index 0 $columns_x]
-  if {[llength $columns_x] != 4} {
-    spare_fail "expected 4 macro columns on the core's south edge, found [llength $columns_x]"
+  set column_count [expr {[info exists ::spare_columns] ? $::spare_columns : 4}]
+  if {[llength $columns_x] != $column_count} {
+    spare_fail "expected $column_count macro columns on the core's south edge, found [llength $columns_x]"
   }
+  set channel_ys [expr {[info exists ::spare_channel_ys] ? $::spare_channel_ys : [list $::spare_channel_y]}]
   set index 0
   foreach column $columns_x {
     lassign $column x1 x2
-    foreach fraction $::spare_channel_fractions {
-      lappend centres [list channel_${index} [expr {$x1 + $fraction * ($x2 - $x1)}] $::spare_channel_y]
-      incr index
+    foreach y $channel_ys {
+      foreach fraction $::spare_channel_fractions {
+        lappend centres [list channel_${index} [expr {$x1 + $fraction * ($x2 - $x1)}] $y]
+        incr index
+      }
     }
   }
-  for {set gap 0} {$gap < 3} {incr gap} {
-    set x [expr {([lindex $columns_x $gap 1] + [lindex $columns_x [expr {$gap + 1}] 0]) / 2}]
+
+  # Gaps between the columns, and in the derivative also at the west and east edges
+  set gaps {}
+  for {set gap 0} {$gap < $column_count - 1} {incr gap} {
+    lappend gaps [expr {([lindex $columns_x $gap 1] + [lindex $columns_x [expr {$gap + 1}] 0]) / 2}]
+  }
+  if {[info exists ::spare_edge_gaps] && $::spare_edge_gaps} {
+    if {[lindex $columns_x 0 0] - $left > 20.0} {
+      set gaps [linsert $gaps 0 [expr {($left + [lindex $columns_x 0 0]) / 2}]]
+    }
+    if {$right - [lindex $columns_x end 1] > 20.0} {
+      lappend gaps [expr {([lindex $columns_x end 1] + $right) / 2}]
+    }
+  }
+  set gap 0
+  foreach x $gaps {
     foreach y $::spare_gap_ys {
       lappend centres [list gap_${gap}_[expr {round($y)}] $x $y]
     }
+    incr gap
   }
   foreach {name x y} $::spare_extra {
     lappend centres [list $name $x $y]

@@ -5,7 +5,7 @@ package pac_model_pkg;
   localparam int LAG_COUNT = 508;
   localparam int LANE_COUNT = 4;
   localparam int SUM_LIMIT = 32767;
-  localparam bit [7:0] REVISION = 8'h02;
+  localparam bit [7:0] REVISION = 8'h03;
 
   // Register map
   localparam bit [11:0] ADDR_ID = 12'h000;
@@ -33,6 +33,7 @@ package pac_model_pkg;
   localparam int STATUS_INPUT_LOST = 2;
   localparam int STATUS_REJECTED = 3;
   localparam int STATUS_NOISE_VALID = 4;
+  localparam int STATUS_EVENT_NEW = 5;
 
   // Rounding half up, then symmetric saturation
   function automatic int requantize(int value, int sample_width);
@@ -108,6 +109,7 @@ package pac_model_pkg;
     bit overrun;
     bit input_lost;
     bit rejected;
+    bit event_new;
     int noise;
     bit noise_valid;
     int windows;
@@ -176,6 +178,7 @@ package pac_model_pkg;
       twin.overrun = overrun;
       twin.input_lost = input_lost;
       twin.rejected = rejected;
+      twin.event_new = event_new;
       twin.noise = noise;
       twin.noise_valid = noise_valid;
       twin.windows = windows;
@@ -223,6 +226,7 @@ package pac_model_pkg;
       overrun = 0;
       input_lost = 0;
       rejected = 0;
+      event_new = 0;
       noise = 0;
       noise_valid = 0;
       windows = 0;
@@ -277,6 +281,8 @@ package pac_model_pkg;
           input_lost = 0;
         if (data[STATUS_REJECTED])
           rejected = 0;
+        if (data[STATUS_EVENT_NEW])
+          event_new = 0;
       end
       else if (address == ADDR_WIN_LEN) begin
         if (running || data[5:0] < 2 || data[5:0] > 32)
@@ -333,6 +339,7 @@ package pac_model_pkg;
       word[STATUS_INPUT_LOST] = input_lost;
       word[STATUS_REJECTED] = rejected;
       word[STATUS_NOISE_VALID] = noise_valid;
+      word[STATUS_EVENT_NEW] = event_new;
       word[31:16] = 16'(windows);
       return word;
     endfunction
@@ -509,6 +516,7 @@ package pac_model_pkg;
           end
         end
         event_word = event_word_of(first_path, peak, peak_magnitude);
+        event_new = 1;
         events.push_back(event_word);
         event_tags.push_back(beat_tag);
         event_times.push_back(accepted);

@@ -1,8 +1,8 @@
-// Accumulator bank for one lane: an I and a Q macro, each holding the live window in
-// one half and the finished window in the other. Port B reads a lag's partial sum two
-// stages before the lane result arrives, the read data is registered at the macro, and
-// the sum (or the lane result alone in the first symbol) goes straight to port A. In
-// the last symbol the written sums also leave as |I| + |Q| for the search, over three
+// Accumulator bank for one lane. Its store keeps each lag's I and Q sums, the live window
+// in one half of the addresses and the finished window in the other. Port B reads a lag's
+// partial sum two stages before the lane result arrives, the read data is registered at the
+// macro, and the sum (or the lane result alone in the first symbol) goes straight to port A.
+// In the last symbol the written sums also leave as |I| + |Q| for the search, over three
 // register stages: the sums, their absolute values, and the magnitude.
 
 module acc_bank #(
@@ -83,24 +83,16 @@ module acc_bank #(
   assign write_address = {lane_tag[TAG_HALF], lane_tag[6:0]};
 
   // Macros
-  sram_2p_256x16 u_sram_i (
+  acc_memory u_memory (
     .clk           (clk),
     .write_enable  (write_enable),
     .write_address (write_address),
-    .write_data    (write_i),
+    .write_i       (write_i),
+    .write_q       (write_q),
     .read_enable   (port_b_read),
     .read_address  (port_b_address),
-    .read_data     (macro_i)
-  );
-
-  sram_2p_256x16 u_sram_q (
-    .clk           (clk),
-    .write_enable  (write_enable),
-    .write_address (write_address),
-    .write_data    (write_q),
-    .read_enable   (port_b_read),
-    .read_address  (port_b_address),
-    .read_data     (macro_q)
+    .read_i        (macro_i),
+    .read_q        (macro_q)
   );
 
   // Read data registers beside the macro pins

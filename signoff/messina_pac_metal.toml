@@ -2,11 +2,11 @@
 include = "signoff/messina_pac.limits.toml"
 design = "build/metal/source/design.json"
 
-# The build folder of the change, and the folder of release 1.4's final layout, which the
-# checkout builds in its own build folder
+# The build folder of the change, and the folder of release 1.4's final layout, which make
+# metal-base builds from release 1.4's own commit
 [vars]
 build = "build/metal/messina_pac"
-release = "build/messina_pac/final"
+release = "build/releases/release_1_4/source/build/messina_pac/final"
 
 [files]
 synth = "$build/synth/synth.v"

@@ -293,7 +293,7 @@ module event_time_wrap_tb;
     reg_read(ADDR_ID, id);
     sample_width = int'(id[3:0]);
     level_limit = (1 << (sample_width - 1)) - 1;
-    if (id[31:8] !== 24'h50AC02 || sample_width < 3 || sample_width > 5)
+    if (id[31:8] !== {16'h50AC, REVISION} || sample_width < 3 || sample_width > 5)
       fail($sformatf("ID is 0x%08h", id));
 
     // Two continuous windows of 2 symbols: the first ends as ACCEPTED wraps to 0
@@ -327,7 +327,7 @@ module event_time_wrap_tb;
     check_window("window across the wrap", start, 4, 0, 0, 1'b0, '0, sample[0]);
     wait_quiet();
     reg_read(ADDR_STATUS, value);
-    if (value[0] !== 1'b0 || value[31:16] !== 16'd1)
+    if (value[0] !== 1'b0 || value[STATUS_EVENT_NEW] !== 1'b1 || value[31:16] !== 16'd1)
       fail($sformatf("STATUS is 0x%08h after the single window", value));
 
     if (error_count != 0) begin

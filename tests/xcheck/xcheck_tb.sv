@@ -188,8 +188,8 @@ module xcheck_tb;
     end else if ($isunknown(id_word)) begin
       $display("ID read returned %h", id_word);
       errors++;
-    end else if (id_word[31:8] !== 24'h50AC02 || id_word[7:4] !== 4'h0 || id_word[3:0] < 3 || id_word[3:0] > 5) begin
-      $display("ID read returned %h, expected 50ac020w with w from 3 to 5", id_word);
+    end else if (id_word[31:8] !== 24'h50AC03 || id_word[7:4] !== 4'h0 || id_word[3:0] < 3 || id_word[3:0] > 5) begin
+      $display("ID read returned %h, expected 50ac030w with w from 3 to 5", id_word);
       errors++;
     end
     repeat (TAIL_CYCLES) @(posedge clk_reg);
