@@ -41,7 +41,7 @@ include tools/tools.mk
         power-with-glitches power-with-glitches-probe \
         floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
-        fold-proof fold-equivalence metal-base metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
+        ci-bench ci-derivative ci-release-1-4 signoff-eight signoff-derivative fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
 
 all: finish
 
@@ -309,15 +309,33 @@ bench:
 sim:
 	$(SIMULATE)
 
-# Continuous integration runs the bench, mutants and wrap test of release 1.5's patched copy,
-# and release 1.4's flow through placement, with the spare cells' report on the placed layout
-# and its probe. The steps run in this order, and the first failure ends the run.
+# Continuous integration runs the bench, mutants, coverage and wrap test of both memory
+# organizations, the derivative's flow through placement with its checks, and release 1.4's
+# flow through placement in a copy of its own commit, with the spare cells' report on each
+# placed layout and its probe. The steps run in this order, and the first failure ends the run.
 .NOTPARALLEL: ci
-ci: metal-ci place place-check spare-report-place spare-probe equivalence early floorplan-check
+ci: ci-bench ci-derivative ci-release-1-4
 
-# Full sign-off of release 1.5: release 1.4's layout from this checkout, the change in metal
-# alone on it, the sign-off with the patched design and the project's own checks
-signoff: metal-signoff
+ci-bench:
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench event-time-wrap
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench event-time-wrap
+
+ci-derivative:
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 place place-check spare-report-place spare-probe equivalence early floorplan-check
+
+# Full sign-off of both blocks, one after the other: release 1.5 of the eight-macro block
+# (release 1.4's layout from its own commit, the change in metal alone on it, the sign-off with
+# the patched design and the project's own checks), then the derivative from this checkout
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eight || status=1; \
+	$(MAKE) --no-print-directory signoff-derivative || status=1; \
+	exit $$status
+
+signoff-eight: metal-signoff
+
+signoff-derivative:
+	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_w32 signoff-layout event-time-wrap spare-report floorplan-check
 
 # Sign-off of a layout
 # The sign-off command first, then the project's own checks on the final netlist
@@ -340,8 +358,8 @@ clean:
 # A run passes only when the simulator exits with 0 and has printed its PASS line.
 GATE_NETLIST ?= $(BUILD)/4_place.v
 CHAIN_REPORT ?= $(BUILD)/reports/scan_chains.txt
-SCAN_SIM_DIR := build/scan_sim
-XCHECK_DIR := build/xcheck
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_BENCH ?= tests/xcheck/xcheck_tb.sv
 
 CHECK_TIMEOUT ?= 600
@@ -371,7 +389,7 @@ xcheck:
 # Wrap of the event time, which no bench run can reach: the RTL with the count of accepted
 # beats forced close to 2**32. The probe runs it on release 1.2's RTL, which has no event time.
 WRAP_FILES ?= model/pac_model_pkg.sv tests/event_time/event_time_wrap_tb.sv
-WRAP_DIR := build/event_time_wrap
+WRAP_DIR := $(BUILD)/event_time_wrap
 
 event-time-wrap:
 	@mkdir -p $(WRAP_DIR)
@@ -540,6 +558,8 @@ eco-exceptions:
 # the base layers stand on them until the next new layout.
 METAL_BASE_COMMIT := 1908db94004a545a5a54d3e166065d3d3a95f52a
 METAL_BASE_DEF_SHA256 := ead81d96db317b563364d344a351f7c34a517fa8571181553795e062665b1dce
+# Release 1.5's final DEF, from run r29
+METAL_FINAL_DEF_SHA256 := e8739d691e086fb7565c999a6d645579942448b6f87e4f56217816f3443ef6bb
 METAL_PATCH := eco/release_1_5.patch
 METAL_CHANGE := eco/release_1_5.tcl
 METAL := build/metal
@@ -566,16 +586,18 @@ METAL_BASE_DIR := build/releases/release_1_4
 METAL_BASE_BUILD := $(METAL_BASE_DIR)/source/build/$(DESIGN)
 RELEASE_1_4_THREADS := 8
 
-metal-base: metal-commit
-	@if [ "$$(cat $(METAL_BASE_DIR)/commit 2>/dev/null)" != "$(METAL_BASE_COMMIT)" ]; then \
-	  rm -rf $(METAL_BASE_DIR) && mkdir -p $(METAL_BASE_DIR)/source && \
-	  git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE_DIR)/source && \
-	  echo $(METAL_BASE_COMMIT) > $(METAL_BASE_DIR)/commit; fi
+metal-base: metal-archive
 	MAKEFLAGS= $(MAKE) -C $(METAL_BASE_DIR)/source views THREADS=$(RELEASE_1_4_THREADS)
 	@sha=$$(sha256sum < $(METAL_BASE_BUILD)/final/final.def | cut -d' ' -f1); \
 	if [ "$$sha" != "$(METAL_BASE_DEF_SHA256)" ]; then \
 	  echo "METAL-BASE FAIL: the final DEF has SHA-256 $$sha, not release 1.4's $(METAL_BASE_DEF_SHA256)"; exit 1; fi; \
 	echo "METAL-BASE PASS: the final DEF is release 1.4's ($(METAL_BASE_DEF_SHA256))"
+
+metal-archive: metal-commit
+	@if [ "$$(cat $(METAL_BASE_DIR)/commit 2>/dev/null)" != "$(METAL_BASE_COMMIT)" ]; then \
+	  rm -rf $(METAL_BASE_DIR) && mkdir -p $(METAL_BASE_DIR)/source && \
+	  git archive $(METAL_BASE_COMMIT) | tar -x -C $(METAL_BASE_DIR)/source && \
+	  echo $(METAL_BASE_COMMIT) > $(METAL_BASE_DIR)/commit; fi
 
 # Release 1.4's commit, which a shallow clone must first fetch
 metal-commit:
@@ -599,6 +621,10 @@ metal-synth: metal-source
 # list of used spares, whose pins the report leaves to the change
 metal-change: metal-base metal-synth
 	$(METAL_MAKE) finish views
+	@sha=$$(sha256sum < $(METAL_BUILD)/final/final.def | cut -d' ' -f1); \
+	if [ "$$sha" != "$(METAL_FINAL_DEF_SHA256)" ]; then \
+	  echo "METAL-CHANGE FAIL: the final DEF has SHA-256 $$sha, not release 1.5's $(METAL_FINAL_DEF_SHA256)"; exit 1; fi; \
+	echo "METAL-CHANGE PASS: the final DEF is release 1.5's ($(METAL_FINAL_DEF_SHA256))"
 	$(SPARE_REPORT) --def $(METAL_BUILD)/final/final.def --used $(METAL_BUILD)/reports/metal_change.rpt \
 	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --report $(METAL_BUILD)/reports/spares.rpt --picture $(METAL_BUILD)/reports/spares.png
@@ -642,6 +668,14 @@ metal-figures:
 	python3 scripts/pin_table.py $(METAL_BUILD)/handoff/$(DESIGN).lef doc/pin_table.rst
 	python3 scripts/port_requirements.py $(METAL_BUILD)/handoff/$(DESIGN)_slow.lib $(METAL_BUILD)/handoff/$(DESIGN)_fast.lib \
 	  doc/port_requirements.rst
+
+# Release 1.4's flow through placement with its own checks, in a copy of its commit, and the
+# early sign-off of its placed layout
+ci-release-1-4: metal-archive
+	MAKEFLAGS= $(MAKE) -C $(METAL_BASE_DIR)/source place place-check spare-report-place spare-probe equivalence floorplan-check \
+	  THREADS=$(RELEASE_1_4_THREADS)
+	signoff run signoff/$(DESIGN).toml -D build=$(METAL_BASE_BUILD) --early $(METAL_BASE_BUILD)/4_place.def \
+	  --out $(METAL_BASE_BUILD)/signoff-early
 
 # Continuous integration of the change: the patched copy's bench, mutants and coverage, and its
 # wrap test

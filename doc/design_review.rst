@@ -20,7 +20,10 @@ release 1.4 was reviewed before its layout by working seven late changes and
 hazards through it, which gave K1 to K13. A review of release 1.4 gave L1 to L3,
 and the plan of release 1.5, a change in metal alone on release 1.4, was reviewed
 before its layout by working its cases through the interface, the specification
-and the spare mapping, which gave the M findings.
+and the spare mapping, which gave the M findings. The plan of the derivative
+``messina_pac_w32`` (one 256x32 macro a bank, its floorplan candidates and its
+outline) was reviewed before its layout against the kit's views of the 256x32
+and release 1.4's layout, which gave W1 to W4.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -689,6 +692,51 @@ selected by ``+test=NAME``.
        report shows the length of every tapped net.
      - Release 1.5's change made again with the new order: the same leaf and
        the same routed DEF
+   * - W1
+     - The customer's specification names eight two-port 256x16 macros as
+       placed, a pair for each bank, and the derivative has four 256x32. It
+       meets neither sentence of Scope and Function, and the chip carries one
+       Messina-PAC.
+     - medium
+     - None in the design. The derivative is delivered beside the eight-macro
+       block, which stays the one that meets Scope and Function, and its
+       specification section, the integration notes and the README state the
+       departure. Accepting it is the customer's decision.
+     - The derivative's specification section and the README's open items
+   * - W2
+     - The hold budget of the macro inputs was not moved. The 256x32 needs
+       0.365 ns of hold at ``A_DIN`` at the fast corner and 0.982 ns at the
+       slow one, 0.078 and 0.221 ns more than the 256x16. On release 1.4's
+       layout the worst data pin (bank 1, ``A_DIN[14]``, one delay cell,
+       +0.150 ns at fast) would read +0.071 ns, under the flow's hold margins.
+     - low
+     - No budget change. Hold repair works on each pin's own requirement from
+       the 256x32's views, with the same 0.15 ns margin in the flow and 0.08 ns
+       in the ECO stage, and places the delay cells in the bank's half of the
+       channel.
+     - Hold cells on the macro inputs at the clock tree stage of both
+       candidates (run r31), and the sign-off's hold slack into ``A_DIN`` at
+       the fast corner (run r32)
+   * - W3
+     - Three spare groups a channel, as in release 1.4, under a 702.83 µm
+       macro leave a cell 101.6 to 108 µm from the nearest group, over the
+       reach of 100 µm.
+     - low
+     - Four groups in each half of the channel, at one, three, five and seven
+       eighths of the macro's width, and in each gap a group below, beside and
+       above the channel (72 µm at worst).
+     - Spare report on the placed layout in CI and on the final layout
+       (run r32)
+   * - W4
+     - The outline arithmetic of the plan took release 1.2's netlist
+       (741,800 µm²) and applied 1.6:1 to the core, which gives a die of
+       1.591:1, outside the floorplan check's tolerance of 0.002.
+     - low
+     - The outline is sized from the derivative's own netlist at its RTL
+       freeze, with the die at 1.6:1 as in the eight-macro block: 748,164 µm²
+       of cells with scan flops, core 1,872.96 x 1,164.24 µm (51.97%), die
+       1,874.88 x 1,171.80 µm.
+     - Floorplan check in CI
 
 The review of release 1.5's plan also found these cases sound. A set and a
 clear in one cycle leave the flag set, because the spares build
@@ -708,6 +756,22 @@ clk_core spread at both corners, and the reply bits keep 1.22 ns (bit 8) and
 release 1.4 and of the change show the same hold misses at the first scan
 input of eight chains, which the views time against a scan input delay of 0
 (integration notes, section "Port timing": ``scan_in`` needs up to 0.43 ns of hold at the pins).
+
+The review of the derivative's plan also found these cases sound. When only
+one half of a word saturates, that half is written as the clamp and the other
+keeps its sum, because both halves are computed apart and the whole word is
+written in every accept (at 3 bits no saturation is built, since the sums stay
+within 12,192). The read path loses 0.180 ns at every point of the slow table
+(5.319 ns clock to output at 0.1 ns slew and 10 fF), so release 1.4's +1.109 ns
+becomes about +0.92 ns and the clock lead need not grow. ``A_DIN`` setup gains
+0.22 ns, which pays for the longer write-back of a lag whose bank sits across
+the channel (about 1,200 µm from lane 2 to bank 2, against 660 µm before). The
+CIR read, the priority of port B, the readout half and the window swap are the
+same logic on one address. The four-state check sees no unknown control
+output, because the first symbol writes without reading. A 154 µm gap gives
+about 385 usable vertical tracks on each of Metal2 and Metal4 for at most about
+208 wires. The outline passes the die limit only above about 764,750 µm² of
+cells, 2% over the frozen netlist.
 
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which

@@ -241,7 +241,7 @@ source $flow_dir/yield_rules.tcl
 source $flow_dir/spare_plan.tcl
 
 # Settings of the derivative, on top of the eight-macro block's
-set block [env_or FLOW_BLOCK $design]
-if {$block ne $design} {
-  source $flow_dir/$block.tcl
+set flow_block [env_or FLOW_BLOCK $design]
+if {$flow_block ne $design} {
+  source $flow_dir/$flow_block.tcl
 }

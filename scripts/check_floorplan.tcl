@@ -11,6 +11,7 @@ set placed_def [env_or CHECK_PLACED_DEF $flow_build/4_place.def]
 set utilization_tolerance 0.005
 set aspect_tolerance 0.002
 set channel_range {85.0 95.0}
+set channel_range_rows {100.0 110.0}
 set chain_spread 2
 
 set passed 0
@@ -37,7 +38,7 @@ foreach path [list $floorplan_def $placed_def] {
 }
 
 # Specification limits
-set limits_file $project_dir/signoff/$design.limits.toml
+set limits_file $project_dir/signoff/$flow_block.limits.toml
 if {![file readable $limits_file]} {
   check inputs 0 "cannot read $limits_file"
   finish
@@ -148,7 +149,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-check macro_count [expr {[llength $macros] == 8}] "[llength $macros] instances of $macro_master"
+set macro_count [expr {4 * [llength $macro_components]}]
+check macro_count [expr {[llength $macros] == $macro_count}] "[llength $macros] instances of $macro_master, expected $macro_count"
 set macro_ok 1
 set macro_notes {}
 foreach inst $macros {
@@ -158,26 +160,87 @@ foreach inst $macros {
     lappend macro_notes "$name is in no bank"
     continue
   }
-  set component [expr {[string match $macro_i_pattern $name] ? "I" : ([string match $macro_q_pattern $name] ? "Q" : "?")}]
+  set component "?"
+  foreach {candidate pattern} $macro_patterns {
+    if {[string match $pattern $name]} {
+      set component $candidate
+    }
+  }
   set macro_at($bank,$component) $inst
-  set expected [expr {$component eq "I" ? "MX" : "R0"}]
+  # Pins up below the channel: the I macros, or in the derivative banks 0 and 1
+  set pins_up [expr {$component eq "I" || ($component eq "IQ" && $bank < 2)}]
+  set expected [expr {$pins_up ? "MX" : "R0"}]
   if {[$inst getOrient] ne $expected || ![$inst isFixed]} {
     set macro_ok 0
     lappend macro_notes "$name is [$inst getOrient] [$inst getPlacementStatus], expected $expected FIRM"
   }
 }
 for {set bank 0} {$bank < 4} {incr bank} {
-  foreach component {I Q} {
+  foreach component $macro_components {
     if {![info exists macro_at($bank,$component)]} {
       set macro_ok 0
       lappend macro_notes "bank $bank has no $component macro"
     }
   }
 }
-check macro_orientation $macro_ok [expr {$macro_ok ? "I macros MX with pins up, Q macros R0 with pins down" : [join $macro_notes "; "]}]
+check macro_orientation $macro_ok [expr {$macro_ok ? ($macro_count == 8 ? "I macros MX with pins up, Q macros R0 with pins down" \
+  : "banks 0 and 1 MX with pins up, banks 2 and 3 R0 with pins down") : [join $macro_notes "; "]}]
 
-if {$macro_ok && [llength $macros] == 8} {
-  set strip [expr {($core_x2 - $core_x1) >= 4 * 419.95 + 120}]
+# The derivative: two rows of two on the south edge, one channel, three gaps with mouths
+if {$macro_ok && $macro_count == 4} {
+  set position_notes {}
+  for {set column 0} {$column < 2} {incr column} {
+    lassign [box_um [$macro_at($column,IQ) getBBox]] sx1 sy1 sx2 sy2
+    lassign [box_um [$macro_at([expr {$column + 2}],IQ) getBBox]] nx1 ny1 nx2 ny2
+    if {abs($sy1 - $core_y1) > 0.01} {
+      lappend position_notes "bank $column is not on the south core edge"
+    }
+    if {abs($sx1 - $nx1) > 0.01} {
+      lappend position_notes "banks $column and [expr {$column + 2}] are not in one column"
+    }
+    set column_x($column) [list $sx1 $sx2]
+    set channel [expr {$ny1 - $sy2}]
+    set channel_y($column) [list $sy2 $ny1]
+  }
+  set gap_spans [list [list $core_x1 [lindex $column_x(0) 0]] [list [lindex $column_x(0) 1] [lindex $column_x(1) 0]] \
+    [list [lindex $column_x(1) 1] $core_x2]]
+  set gaps {}
+  foreach span $gap_spans {
+    set width [expr {[lindex $span 1] - [lindex $span 0]}]
+    lappend gaps [format %.2f $width]
+    if {$width > 0.01 && $width < $gap_min} {
+      lappend position_notes "gap of [format %.2f $width] um"
+    }
+  }
+  if {$channel < [lindex $channel_range_rows 0] || $channel > [lindex $channel_range_rows 1]} {
+    lappend position_notes "channel of [format %.2f $channel] um"
+  }
+  check macro_positions [expr {[llength $position_notes] == 0}] \
+    [expr {[llength $position_notes] ? [join $position_notes "; "] : "two rows of two on the south edge, gaps $gaps um, channel [format %.2f $channel] um"}]
+
+  set mouths 0
+  set open_gaps 0
+  foreach span $gap_spans {
+    lassign $span gap_x1 gap_x2
+    if {$gap_x2 - $gap_x1 < 0.01} {
+      continue
+    }
+    incr open_gaps
+    lassign $channel_y(0) channel_y1 channel_y2
+    foreach blockage [$block getBlockages] {
+      lassign [box_um [$blockage getBBox]] bx1 by1 bx2 by2
+      if {![$blockage isSoft] && $bx1 >= $gap_x1 - 0.01 && $bx2 <= $gap_x2 + 0.01
+          && $by1 <= $channel_y1 + 0.01 && $by2 >= $channel_y2 - 0.01} {
+        incr mouths
+        break
+      }
+    }
+  }
+  check channel_mouths [expr {$mouths == $open_gaps}] "$mouths of $open_gaps gap mouths carry a placement blockage"
+}
+
+if {$macro_ok} {
+  set strip [expr {[llength $macros] == 8 && ($core_x2 - $core_x1) >= 4 * 419.95 + 120}]
   set position_notes {}
   set gaps {}
   set channels {}
@@ -211,7 +274,7 @@ if {$macro_ok && [llength $macros] == 8} {
     }
     check macro_positions [expr {[llength $position_notes] == 0}] \
       [expr {[llength $position_notes] ? [join $position_notes "; "] : "strip on the south edge, gaps $gaps um, channels [format %.2f [lindex $channels 0]] um"}]
-  } else {
+  } elseif {[llength $macros] == 8} {
     check macro_positions 1 "core narrower than the strip, two columns of four rows"
   }
 

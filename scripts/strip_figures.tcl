@@ -33,18 +33,23 @@ if {[llength $macros] == 0} {
 set core [$block getCoreArea]
 set strip_low [$core yMin]
 set strip_high 0
-set edges [list [$core xMin] [$core xMax]]
+set columns {}
 foreach inst $macros {
   set box [$inst getBBox]
   set strip_high [expr {max($strip_high, [$box yMax])}]
-  lappend edges [$box xMin] [$box xMax]
+  lappend columns [list [$box xMin] [$box xMax]]
 }
-set edges [lsort -integer -unique $edges]
 set gaps {}
-foreach {x1 x2} $edges {
-  if {$x2 - $x1 > [expr {5 * $dbu}]} {
-    lappend gaps [list $x1 $x2]
+set x [$core xMin]
+foreach column [lsort -integer -index 0 -unique $columns] {
+  lassign $column x1 x2
+  if {$x1 - $x > 5 * $dbu} {
+    lappend gaps [list $x $x1]
   }
+  set x [expr {max($x, $x2)}]
+}
+if {[$core xMax] - $x > 5 * $dbu} {
+  lappend gaps [list $x [$core xMax]]
 }
 note [format "macros %d, gaps %s um" [llength $macros] \
   [join [lmap gap $gaps {format %.1f [expr {([lindex $gap 1] - [lindex $gap 0]) / double($dbu)}]}] ", "]]
