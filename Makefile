@@ -158,13 +158,16 @@ views: $(HANDOFF)/$(DESIGN).gds
 	@ls $(HANDOFF)
 
 # Pictures and the pin table of the documents, from the final layout and its abstract.
-# Their outputs are committed.
+# Their outputs are committed, with the suffix _w32 for the derivative's.
+FIGURE_SUFFIX := $(if $(filter $(DESIGN)_w32,$(BLOCK)),_w32,)
+
 doc-figures: $(HANDOFF)/$(DESIGN).gds spare-report
-	cp $(BUILD)/final/final.png doc/images/layout.png
-	cp $(BUILD)/reports/spares.png doc/images/spares.png
-	python3 scripts/placement_picture.py $(BUILD)/final/final.def doc/images/placement.png
-	python3 scripts/pin_table.py $(HANDOFF)/$(DESIGN).lef doc/pin_table.rst
-	python3 scripts/port_requirements.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib doc/port_requirements.rst
+	cp $(BUILD)/final/final.png doc/images/layout$(FIGURE_SUFFIX).png
+	cp $(BUILD)/reports/spares.png doc/images/spares$(FIGURE_SUFFIX).png
+	python3 scripts/placement_picture.py $(BUILD)/final/final.def doc/images/placement$(FIGURE_SUFFIX).png
+	python3 scripts/pin_table.py $(HANDOFF)/$(DESIGN).lef doc/pin_table$(FIGURE_SUFFIX).rst
+	python3 scripts/port_requirements.py $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib \
+	  doc/port_requirements$(FIGURE_SUFFIX).rst
 
 # The input-requirements table fails on a fast view whose rxa_valid has lost its hold arc
 port-requirements-probe: $(HANDOFF)/$(DESIGN).gds

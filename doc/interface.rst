@@ -5,6 +5,13 @@ This page specifies what is seen at the ports and registers of ``messina_pac``. 
 testbench can be written from it alone. Widths that depend on the requantized sample
 width are given for the parameter ``SAMPLE_W`` (3 to 5), which the ID register reports.
 
+The page holds for both blocks of release 2.0: the eight-macro block and the
+derivative ``messina_pac_w32``, which keeps each bank's sums in one 256x32 macro
+instead of a pair of 256x16 macros. The derivative has the same ports, register map,
+reset values, latency and throughput, and reads the same ``ID``, so software and the
+testbench see no difference. Its outline, the positions of its pins and its hand-off
+views differ (integration notes, section "The derivative messina_pac_w32").
+
 Ports
 -----
 
@@ -365,7 +372,7 @@ read-only fields are ignored.
      - 0x50AC, 0x03, ``SAMPLE_W``
      - Block code, revision, requantized sample width. Revision 0x03 is
        release 1.5, a change in metal alone that adds ``EVENT_NEW``. Release
-       1.4 reads 0x02.
+       1.4 reads 0x02. The derivative ``messina_pac_w32`` also reads 0x03.
    * - 0x001
      - ``CTRL``
      - 0
