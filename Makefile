@@ -22,7 +22,7 @@ export FLOW_BLOCK := $(BLOCK)
 # A recorded release run: make signoff SIGNOFF_ARGS='--record --release'
 SIGNOFF_ARGS ?=
 
-design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))$(1)))')
+design_key = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_FILE)"))$(1); print(value if isinstance(value, str) else " ".join(value))')
 RTL := $(call design_key,["files"])
 BENCH_TOP := $(call design_key,["bench"]["top"])
 BENCH_FILES := $(call design_key,["bench"]["files"])

@@ -25,10 +25,11 @@ set spare_tie_fanout 8
 set spare_open_inputs {sg13g2_antennanp}
 
 # Group places, as the centres that the flow starts its search for free rows from (um, die
-# coordinates). The field above the macro strip has a staggered lattice. In the strip, each
+# coordinates). The field above the macro strip has a staggered lattice whose pitch divides the
+# core's width, so that its odd rows end on both edges. In the strip, each
 # half of the channel has four groups along its macro, and each of the three gaps has a group
 # below, beside and above the channel.
-set spare_field {391.0 1168.02 6 192.72}
+set spare_field {391.0 1168.02 6 187.29}
 set spare_columns 2
 set spare_channel_ys {171.0 214.0}
 set spare_channel_fractions {0.125 0.375 0.625 0.875}
@@ -50,12 +51,12 @@ set spare_extra {
 # Regions the report counts groups in: name, x1 y1 x2 y2 (um, die coordinates), planned
 # groups. A group counts in every region that holds its centre.
 set spare_regions {
-  core 0.96 3.78 1873.92 1168.02 90
-  field 0.96 391.0 1873.92 1168.02 65
+  core 0.96 3.78 1873.92 1168.02 96
+  field 0.96 391.0 1873.92 1168.02 71
   strip_channel 0.96 140.75 1873.92 244.36 19
   strip 0.96 3.78 1873.92 381.33 25
   register_file_bridge 637.44 988.02 1237.44 1168.02 7
-  search_event 1493.92 381.33 1873.92 641.33 5
+  search_event 1493.92 381.33 1873.92 641.33 7
   sequencer 787.44 381.33 1087.44 531.33 3
 }
 
