@@ -39,7 +39,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         power-with-glitches power-with-glitches-probe \
-        floorplan-check bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
+        floorplan-check floorplan-probe bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
         ci-bench ci-derivative ci-release-1-4 signoff-eight signoff-derivative fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
 
@@ -194,6 +194,17 @@ place-check: $(BUILD)/reports/place_checks.rpt
 floorplan-check: $(BUILD)/2_floorplan.def $(BUILD)/4_place.def
 	$(LAYOUT_ENV) $(call layout_run,check_floorplan,scripts/check_floorplan.tcl)
 
+# The derivative's floorplan check on its placed layout with bank 2's macro moved 50 um east,
+# out of its column. The check must fail it on the macro positions.
+floorplan-probe: $(BUILD)/4_place.def
+	mkdir -p $(PROBE_DIR)
+	awk '/u_bank2\.u_memory\.u_sram\.u_macro .* FIXED/ { $$7 += 50000 } { print }' $< > $(PROBE_DIR)/moved_macro.def
+	if $(LAYOUT_ENV) CHECK_PLACED_DEF=$(PROBE_DIR)/moved_macro.def $(call layout_run,floorplan_probe,scripts/check_floorplan.tcl) \
+	    > $(PROBE_DIR)/floorplan_probe.out 2>&1; then echo "floorplan-probe: the check passed a moved macro"; exit 1; fi
+	grep "^FAIL" $(PROBE_DIR)/floorplan_probe.out
+	grep -q "^FAIL macro_positions: banks 0 and 2 are not in one column" $(PROBE_DIR)/floorplan_probe.out
+	@echo "floorplan-probe: the check fails the moved macro"
+
 # Yield rules: the settings derived from the kit, and the report on the routed layout
 yield-rules:
 	tclsh scripts/derive_yield_rules.tcl flow/yield_rules.tcl
@@ -324,7 +335,8 @@ ci-bench:
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench event-time-wrap
 
 ci-derivative:
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 place place-check spare-report-place spare-probe equivalence early floorplan-check
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 place place-check spare-report-place spare-probe equivalence early floorplan-check \
+	  floorplan-probe
 
 # Full sign-off of both blocks, one after the other: release 1.5 of the eight-macro block
 # (release 1.4's layout from its own commit, the change in metal alone on it, the sign-off with
