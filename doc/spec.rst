@@ -1825,3 +1825,163 @@ added.
 .. image:: images/change.png
    :width: 600
    :alt: Cells that release 1.3's change added and removed, over release 1.2's layout
+
+The derivative messina_pac_w32
+------------------------------
+
+The derivative ``messina_pac_w32`` is the same design with four two-port 256x32
+macros (``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 µm) in place of
+the eight 256x16. Each bank keeps a lag's I sum in the low half of a word and
+its Q sum in the high half, so it still reads one lag and writes one lag in
+every accept. Its function, ports, registers, ``ID``, latency and throughput
+are release 1.5's, and the one testbench serves both blocks. It is a level of
+its own, with its own limits (``signoff/messina_pac_w32.limits.toml``: power
+at most 54.5 mW and die area at most 2,235,000 µm², the rest as for the
+eight-macro block), outline, layout and hand-off views.
+
+Note that the derivative departs from the customer's specification, whose
+sections Scope and Function name eight 256x16 macros, a pair for each bank. The
+eight-macro block stays the one that meets those sections (design review,
+finding W1).
+
+Memory organization
+~~~~~~~~~~~~~~~~~~~
+
+``acc_bank`` reaches its macros through ``acc_memory``, which has one file for
+each organization. The block's design file chooses it, since the testbench
+instantiates ``messina_pac`` and sets no parameter, and the top module and its
+ports are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Block
+     - Design file
+     - Store of a bank
+     - Macros
+   * - Eight-macro block
+     - ``design.json``
+     - ``rtl/memory_2x16/acc_memory.sv``
+     - ``u_sram_i`` and ``u_sram_q``, two ``sram_2p_256x16``
+   * - Derivative
+     - ``design_w32.json``
+     - ``rtl/memory_1x32/acc_memory.sv``
+     - ``u_sram``, one ``sram_2p_256x32``
+
+The 256x32 wrapper ties the write mask to all ones, the BIST pins low and
+``A_DLY`` and ``B_DLY`` high, as the 256x16 wrapper does. Port A writes the
+word ``{Q, I}`` of the lane result's lag and port B reads ``{Q, I}`` for the
+accumulate and the CIR. I and Q of a lag are always written together, so no
+mask is needed. A lag where only one half saturates writes that half as the
+clamp and the other as its sum. Everything after the macro (the read-data
+registers, the add and saturate, the clear-select, the readout half and the
+window swap) is the eight-macro block's logic. The macro's data pins keep I
+(bits 15 to 0) in its west half and Q in its east half, with the address,
+clocks and enables between them.
+
+Release 1.5's patch is folded into ``rtl/``, ``tb/``, ``model/`` and the own
+tests, because the derivative is a new layout. ``make fold-proof`` proves the
+netlist of the eight-macro RTL equal to release 1.5's RTL, which is release
+1.4's with ``eco/release_1_5.patch`` applied. Release 1.5's own build still
+takes release 1.4's sources from commit 1908db9 with the patch.
+
+Floorplan
+~~~~~~~~~
+
+The strip stays at the south edge, in two rows of two macros facing across one
+channel. Banks 0 and 1 sit in the south row, mirrored with their pins up, and
+banks 2 and 3 in the north row with their pins down. Each bank's logic fills
+the half of the channel at its own pins. Three gaps, at the west edge, in the
+middle and at the east edge, carry the lane-to-bank buses, the readout buses
+and the clock into the channel, and a 40 µm corridor in each gap beside the
+channel is kept free of cells. The lanes stand over their banks' columns,
+lanes 0 and 2 over the west column and lanes 1 and 3 over the east, so from
+west to east the lane slots hold lanes 0, 2, 1 and 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Size
+     - Eight-macro block
+     - Derivative
+   * - Macro
+     - 419.95 x 136.97 µm
+     - 702.83 x 136.97 µm
+   * - Macro area
+     - 8 x 57,520 = 460,160 µm²
+     - 4 x 96,267 = 385,066 µm²
+   * - Macros a row, rows
+     - 4, 2
+     - 2, 2
+   * - Channel rows
+     - 18, one bank a column
+     - 22, 11 for each bank
+   * - Channel between the pin edges
+     - 88.49 µm
+     - 103.61 µm
+   * - Gaps
+     - three between columns, 82.47 µm each
+     - 156.00 µm (west edge), 155.30 µm (middle), 156.00 µm (east edge)
+   * - Strip height
+     - 362.43 µm
+     - 377.55 µm
+   * - Lane region above the strip and its halo
+     - 815.8 µm
+     - 766.7 µm
+   * - Narrowest core for the strip
+     - 1,800 µm (4 x 419.95 + 3 x 40)
+     - 1,526 µm (2 x 702.83 + 3 x 40)
+
+Run r31 weighed this arrangement (A) against one with the macros flush with the
+core's edges and a single middle gap of 467 µm (B), through the clock tree.
+A's lane-to-bank wire was 16.6 mm against 22.3 mm, because the outer lanes drop
+through their own edge gaps, and it kept more setup out of the macros' read
+data (+1.096 against +1.037 ns) and into their write pins (+1.623 against
++1.424 ns). Both needed about 85 hold cells on the 208 macro inputs, and
+neither left notable congestion in the gaps.
+
+The spare plan is release 1.4's in the derivative's strip (``flow/spare_plan_w32.tcl``).
+Each half of the channel has four groups along its macro, each gap has a
+group below, beside and above the channel, and the field's lattice has a pitch
+of 187.29 µm, which divides the core's width so that its odd rows end on both
+edges. That gives 96 groups. The first layout used a pitch of 192.72 µm, as in
+the eight-macro block, and left a search cell at the east edge 161.5 µm from a
+complete group.
+
+Outline
+~~~~~~~
+
+The outline is counted as the eight-macro block's is and was fixed at the
+derivative's RTL freeze, from its own netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Size
+     - Derivation
+     - Value
+   * - Cells as placed, scan flops in, padding out
+     - synthesis of ``design_w32.json``
+     - 748,164 µm²
+   * - Macros
+     - 4 x 702.83 x 136.97 µm
+     - 385,067 µm²
+   * - Core
+     - (748,164 + 385,067) µm² / 0.52, in rows and sites
+     - 1,872.96 x 1,164.24 µm
+   * - Starting utilization
+     - 1,133,231 / 2,180,575 µm²
+     - 51.97%
+   * - Die
+     - core plus 0.96 µm west and east and 3.78 µm south and north, 1.6:1
+     - 1,874.88 x 1,171.80 µm
+   * - Die area
+     - limit 2,235,000 µm²
+     - 2,196,955 µm²
+
+The die stays under the limit while the cells as placed take at most about
+764,000 µm², 2% above the frozen netlist. The spares (96 groups) are placed
+inside the outline and are not counted in the starting utilization.
