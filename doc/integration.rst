@@ -55,6 +55,37 @@ Release 1.3 added the read-only register ``EVENT_TIME`` at word address 0x00C
 and raised ``ID``'s revision field to 0x02 (interface page, sections "Event
 time" and "Registers"), as a change on release 1.2's routed layout.
 
+The derivative messina_pac_w32
+------------------------------
+
+Release 2.0 holds two blocks. The eight-macro block is release 1.5, unchanged.
+The derivative ``messina_pac_w32`` keeps each bank's sums in one two-port
+256x32 macro instead of a pair of 256x16 macros, and has four macros instead of
+eight. Its ports, registers, ``ID`` and function are release 1.5's, and its cell
+in the hand-off views is also named ``messina_pac``, so that the chip can take
+either block in the same place of its netlist. The chip carries one of them.
+Note that the derivative departs from the customer's specification, which names
+eight 256x16 macros (design review, finding W1).
+
+The chip team must take everything from the derivative's own hand-off:
+
+- the outline, 1874.88 x 1171.80 µm (2.197 mm²), with the core at
+  1872.96 x 1164.24 µm,
+- the pins, which sit on the same edges and layers and in the same order as the
+  eight-macro block's, at other positions (table below),
+- the supply straps, 23 a net on TopMetal1, and the reserved Metal5 tracks,
+  698 of them at y = 0.00 + k x 1.68 µm,
+- the Liberty views, SPEF, netlist, GDS and abstract, and scan patterns for
+  its own chains (8 chains of 869 or 870 flops, 6,954 in all).
+
+.. include:: pin_table_w32.rst
+
+The derivative's port requirements, from its Liberty views, are:
+
+.. include:: port_requirements_w32.rst
+
+@W32_CLOCKS@
+
 Outline and pins
 ----------------
 
