@@ -340,10 +340,12 @@ ci-derivative:
 
 # Full sign-off of both blocks, one after the other: release 1.5 of the eight-macro block
 # (release 1.4's layout from its own commit, the change in metal alone on it, the sign-off with
-# the patched design and the project's own checks), then the derivative from this checkout
+# the patched design and the project's own checks), the proof that the folded sources equal
+# release 1.5's, then the derivative from this checkout
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-eight || status=1; \
+	$(MAKE) --no-print-directory fold-proof || status=1; \
 	$(MAKE) --no-print-directory signoff-derivative || status=1; \
 	exit $$status
 
