@@ -39,7 +39,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan pdn place cts route eco finish views equivalence early place-check yield-rules yield-report yield-probe place-timing clock-report scan-timing doc-figures port-requirements-probe power-breakdown \
         power-with-glitches power-with-glitches-probe \
-        floorplan-check floorplan-probe bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
+        floorplan-check floorplan-probe macro-paths bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
         ci-bench ci-derivative ci-release-1-4 signoff-eight signoff-derivative fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
 
@@ -245,6 +245,15 @@ change-paths: $(HANDOFF)/$(DESIGN).gds
 	  FLOW_BUILD=$(BUILD) PATHS_CORNER=$$corner QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/change_paths.tcl || exit 1; \
 	done
 
+# Slack out of the macros' read data and into their inputs, at the slow and fast corners
+macro-paths: $(HANDOFF)/$(DESIGN).gds
+	rm -f $(BUILD)/reports/macro_paths.rpt
+	for corner in slow fast; do \
+	  FLOW_BUILD=$(BUILD) PATHS_CORNER=$$corner QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/macro_paths.tcl \
+	    | grep "^MACRO-PATHS" | tee -a $(BUILD)/reports/macro_paths.rpt; \
+	done
+	test "$$(grep -c '^MACRO-PATHS PASS' $(BUILD)/reports/macro_paths.rpt)" = 2
+
 # Shift-mode slack of the scan ports and lockup hops, at the slow and fast corners
 scan-timing: $(HANDOFF)/$(DESIGN).gds
 	for corner in slow fast; do \
@@ -352,7 +361,7 @@ signoff:
 signoff-eight: metal-signoff
 
 signoff-derivative:
-	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_w32 signoff-layout event-time-wrap spare-report floorplan-check
+	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_w32 signoff-layout event-time-wrap spare-report floorplan-check macro-paths
 
 # Sign-off of a layout
 # The sign-off command first, then the project's own checks on the final netlist

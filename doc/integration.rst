@@ -84,7 +84,33 @@ The derivative's port requirements, from its Liberty views, are:
 
 .. include:: port_requirements_w32.rst
 
-@W32_CLOCKS@
+The derivative's clock insertion delay (run r32, ``make clock-report``) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow: insertion, spread (ns)
+     - Fast: insertion, spread (ns)
+   * - ``clk_core`` flops
+     - 2.047 to 2.217, 0.170
+     - 0.805 to 0.886, 0.081
+   * - ``clk_core`` SRAM clock pins
+     - 1.976 to 1.993, 0.139 to 0.157 before the flops' mean
+     - 0.761 to 0.792, 0.053 to 0.084 before the flops' mean
+   * - ``clk_adc``
+     - 1.487 to 1.525, 0.038
+     - 0.586 to 0.622, 0.035
+   * - ``clk_reg``
+     - 0.767 to 0.780, 0.013
+     - 0.310 to 0.323, 0.013
+
+Its static IR drop is 2.47 mV on ``VDD`` and 2.01 mV on ``VSS`` (0.21% of the
+supply) at 53.41 mW, and about 62.0 mW with the glitch estimate (run r32), so
+the chip's grid up to the pins has 2.79% left. ``make BLOCK=messina_pac_w32
+views`` writes its views to ``build/messina_pac_w32/handoff`` under the same
+file names as the eight-macro block's, and the view check found its Liberty
+within 3.3 ps of the flat timing at the same seven points.
 
 Outline and pins
 ----------------

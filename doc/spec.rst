@@ -1985,3 +1985,54 @@ derivative's RTL freeze, from its own netlist.
 The die stays under the limit while the cells as placed take at most about
 764,000 µm², 2% above the frozen netlist. The spares (96 groups) are placed
 inside the outline and are not counted in the starting utilization.
+
+Results
+~~~~~~~
+
+Run r32 signed off the derivative with every own check passing. Its figures
+beside release 1.5's (run r29) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Eight-macro block
+     - Derivative
+   * - Workload power, typical corner
+     - 53.05 mW
+     - 53.41 mW
+   * - SRAM macros' power
+     - 4.77 mW
+     - 4.51 mW
+   * - Power with the glitch estimate
+     - 61.08 mW
+     - 62.00 mW
+   * - Setup slack at slow, hold slack at fast
+     - +1.133 ns, +0.133 ns
+     - +0.938 ns, +0.109 ns
+   * - Read data out of the macros at slow
+     - +1.277 ns
+     - +1.024 ns
+   * - Macro inputs, hold at fast
+     - +0.142 ns
+     - +0.150 ns
+   * - SRAM clock lead at slow
+     - 0.148 to 0.251 ns
+     - 0.139 to 0.157 ns
+   * - Die area
+     - 2,326,171 µm²
+     - 2,196,984 µm²
+   * - Utilization at the floorplan, final
+     - 52.39%, 58.09%
+     - 51.97%, 58.20%
+   * - Static IR drop
+     - 0.18%
+     - 0.21%
+
+The macros' power fell by 0.26 mW, less than the 0.4 mW that the energies per
+access promise, and the clock tree took 0.51 mW more, so the workload's power
+rose by 0.36 mW but stays within the derivative's 54.5 mW. The read path lost
+0.25 ns to the 256x32's longer clock to output, and the 0.15 ns clock lead was
+kept, because the path still has over 1 ns at the slow corner. The two macro
+figures come from the hand-off views (``make macro-paths``).

@@ -6,7 +6,8 @@ One row a run that decided something. Slack is in ns at the slow corner
 specification's uncertainty. Hold is the worst hold slack over the corners.
 Placement rows use ideal clocks and estimated wires. Sign-off rows use the
 sign-off command's own extraction. Area is the standard-cell area as placed,
-without the 460,164 µm² of the eight macros. Power is the sign-off's figure for
+without the 460,164 µm² of the eight macros (the derivative's four macros take
+385,067 µm²). Power is the sign-off's figure for
 the workload run at the typical corner.
 
 .. list-table::
@@ -340,9 +341,33 @@ the workload run at the typical corner.
      - 0
      - 881,325 (37,464 of spares)
      - 53.05 (61.08 with glitches)
+   * - `r31 <r31_derivative_floorplans.rst>`_
+     - 508fe53
+     - derivative ``messina_pac_w32``: two strip arrangements through the clock
+       tree, three gaps (kept) against one middle gap
+     - 0.76 (0.19 placed)
+     - 0
+     - 0.15
+     -
+     -
+     -
+     -
+   * - `r32 <r32_release_2_0.rst>`_
+     - b6ef470
+     - release 2.0 candidate, both blocks with ``--record``: release 1.5 rebuilt
+       to r29's DEF, sign-off PASS (30 passed); derivative sign-off PASS (29
+       passed), own checks pass
+     - 0.938
+     - 0
+     - 0.109
+     - 0
+     - 0
+     - 883,943 (40,410 of spares)
+     - 53.41 (62.00 with glitches)
 
-``signoff.csv`` holds the figures of the last full sign-off run, written by its
-``--record`` option.
+``signoff.csv`` holds the figures of the last full sign-off run of each
+configuration, written by its ``--record`` option (``messina_pac_metal`` for
+release 1.5 and ``messina_pac_w32`` for the derivative).
 
 Run r07 (``r07_mutant_survivors.rst``) changed only the testbench and reached
 no layout stage.

@@ -5,11 +5,11 @@ Run r31 placed the derivative ``messina_pac_w32`` in two macro arrangements and
 took both through the clock tree, to choose the strip before the outline and the
 rest of the flow were fixed. Both used commit 508fe53's netlist (36,929 cells,
 748,164 µm² with scan flops) in the frozen outline (core 1,872.96 x 1,164.24 µm)
-at 4 threads, and ``scripts/strip_figures.tcl`` measured each one::
+at 4 threads, and ``scripts/strip_figures.tcl``, run in the layout tool with
+``STRIP_STAGE=5_cts``, measured each one::
 
     make BLOCK=messina_pac_w32 cts THREADS=4
     ROW_GAPS="0 1 0" make BLOCK=messina_pac_w32 BUILD=build/w32_b cts THREADS=4
-    FLOW_BUILD=... STRIP_STAGE=5_cts laypnr ... scripts/strip_figures.tcl
 
 Candidate A is the plan's: two rows of two on the south edge, facing across one
 channel of 22 rows, with three gaps of 156.00, 155.30 and 156.00 µm at the west

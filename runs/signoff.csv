@@ -41,3 +41,17 @@ messina_pac_metal,setup_slack_ns,1.13326
 messina_pac_metal,synth_cells,37111
 messina_pac_metal,timed_endpoints,31439
 messina_pac_metal,wire_length_um,3.29962e+06
+messina_pac_w32,bench_sample_rate_msps,499.25
+messina_pac_w32,cell_area_um2,883943
+messina_pac_w32,core_area_um2,2.18057e+06
+messina_pac_w32,die_area_um2,2.19698e+06
+messina_pac_w32,excepted_endpoints,1920
+messina_pac_w32,exceptions,14
+messina_pac_w32,hold_slack_ns,0.109168
+messina_pac_w32,max_delays_ns,7.142
+messina_pac_w32,period_ns,7.142
+messina_pac_w32,power_mw,53.4106
+messina_pac_w32,setup_slack_ns,0.937916
+messina_pac_w32,synth_cells,36925
+messina_pac_w32,timed_endpoints,31279
+messina_pac_w32,wire_length_um,3.33329e+06
