@@ -364,6 +364,17 @@ the workload run at the typical corner.
      - 0
      - 883,943 (40,410 of spares)
      - 53.41 (62.00 with glitches)
+   * - `r33 <r33_release_2_0_handoff.rst>`_
+     - d82da5e
+     - release 2.0: both blocks with ``--release`` from a fresh clone, sign-off
+       PASS (31 and 30 passed), same DEFs as r32, fold proof, own checks pass
+     - 0.938
+     - 0
+     - 0.109
+     - 0
+     - 0
+     - 883,943 (40,410 of spares)
+     - 53.41 (62.00 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 configuration, written by its ``--record`` option (``messina_pac_metal`` for
