@@ -96,10 +96,9 @@ workload = "test=workload"
 figure = "power_mw"
 max = 54.5
 
-# Outline: 1.6:1 from 52% starting utilization of the derivative's own netlist,
-# fixed at its RTL freeze. Four 256x32 macros (385,066 um2) in place of eight
-# 256x16 (460,160 um2) give a die of about 2.20 mm2; at most 2.235 mm2, 3.9%
-# below the eight-macro block's 2.326 mm2
+# Outline fixed at the derivative's RTL freeze: die 1874.88 x 1171.80 um, from
+# 52% starting utilization of its own netlist at 1.6:1
 [[goal]]
 figure = "die_area_um2"
-max = 2235000
+min = 2196900
+max = 2197100
