@@ -64,9 +64,9 @@ METAL_LAYER_HOOK = METAL_LAYER_HOOK=$(abspath $(METAL_LAYER_HOOK_FILE))
 WORKLOAD_DIR := $(BUILD)/workload
 WORKLOAD_VCD := $(WORKLOAD_DIR)/ports.vcd
 WORKLOAD_SIMULATE = poppy sim --top $(BENCH_TOP) --top port_dump --seed $(SEED) --threads 4 --build-threads 4 \
-                    $(SIM_MODELS) $(BENCH_FILES) tests/power/port_dump.sv $(RTL) +test=workload +port_vcd=$(WORKLOAD_VCD)
+                    $(SIM_MODELS) $(BENCH_FILES) tests/power/port_dump.sv $(RTL) +test=workload +period_ns=$(CLK_CORE_PERIOD) +port_vcd=$(WORKLOAD_VCD)
 
-$(WORKLOAD_VCD): design.json $(RTL) $(BENCH_FILES) tests/power/port_dump.sv
+$(WORKLOAD_VCD): $(DESIGN_FILE) $(RTL) $(BENCH_FILES) tests/power/port_dump.sv
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(call checked_run,$(WORKLOAD_DIR)/workload.log,$(WORKLOAD_SIMULATE),BENCH)
