@@ -6,10 +6,11 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 DESIGN := messina_pac
-# The block: the eight-macro block, or the derivative with four 256x32 macros
-# (make BLOCK=messina_pac_w32 ...). Both have the top module messina_pac.
+# The block: the eight-macro block, the derivative with four 256x32 macros
+# (make BLOCK=messina_pac_w32 ...) or the speed grade at 166.4 MHz (make
+# BLOCK=messina_pac_f166 ...). All have the top module messina_pac.
 BLOCK ?= messina_pac
-DESIGN_FILE := $(if $(filter messina_pac_w32,$(BLOCK)),design_w32.json,design.json)
+DESIGN_FILE := $(or $(word 2,$(subst :, ,$(filter $(BLOCK):%,messina_pac_w32:design_w32.json messina_pac_f166:design_f166.json))),design.json)
 BUILD := build/$(BLOCK)
 SYNTH_DIR ?= $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
@@ -27,13 +28,15 @@ RTL := $(call design_key,["files"])
 BENCH_TOP := $(call design_key,["bench"]["top"])
 BENCH_FILES := $(call design_key,["bench"]["files"])
 MACRO := $(call design_key,["macros"])
+# clk_core's period is the level's, from its design file; the constraints read it
+export CLK_CORE_PERIOD := $(shell python3 -c 'import json; print(*[c["period_ns"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"] if c["port"] == "clk_core"])')
 SEED ?= 1
 BENCH_ARGS ?= +test=workload
 
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_FLOW := constraints/flow.sdc
-SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_FLOW) constraints/common.sdc constraints/crossings.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_FLOW) constraints/core_period.sdc constraints/common.sdc constraints/crossings.sdc
 
 include tools/tools.mk
 
@@ -56,7 +59,7 @@ $(1): $(2) FORCE
 endef
 
 # Synthesis
-$(eval $(call stamp_rule,$(SYNTH_DIR)/synth.sha,$(DESIGN_FILE) $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) constraints/common.sdc constraints/crossings.sdc,$(SAMPLE_W) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(SYNTH_DIR)/synth.sha,$(DESIGN_FILE) $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) constraints/core_period.sdc constraints/common.sdc constraints/crossings.sdc,$(SAMPLE_W) $(CLK_CORE_PERIOD) $(TOOL_VERSIONS)))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
@@ -76,7 +79,7 @@ written = for file in $(1); do test "$$file" -nt $< || { echo "$$file was not wr
 
 # $(call layout_rule,STAGE,OUTPUTS,CHECKPOINT IN)
 define layout_rule
-$(call stamp_rule,$(STAMPS)/$(1).sha,$(FLOW_DIR)/$(1).tcl $(FLOW_COMMON) $(SDC_ALL) $(3),$(TOOL_VERSIONS))
+$(call stamp_rule,$(STAMPS)/$(1).sha,$(FLOW_DIR)/$(1).tcl $(FLOW_COMMON) $(SDC_ALL) $(3),$(CLK_CORE_PERIOD) $(TOOL_VERSIONS))
 
 $(2) &: $(STAMPS)/$(1).sha | $(LOGS)
 	$$(LAYOUT_ENV) $$(call layout_stage,$(1))
@@ -107,7 +110,7 @@ ifeq ($(METAL_LAYOUT),)
 $(eval $(call layout_rule,eco,$(BUILD)/6_eco.odb $(BUILD)/6_eco.def,$(BUILD)/6_route.odb scripts/trunk_spacing.tcl))
 $(eval $(call layout_rule,finish,$(FINAL),$(BUILD)/6_eco.odb))
 else
-$(eval $(call stamp_rule,$(STAMPS)/metal_change.sha,$(FLOW_DIR)/metal_change.tcl $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(SDC_ALL) $(METAL_LAYER_HOOK_FILE) $(METAL_CHANGE) $(METAL_START)/final.def $(METAL_CHAINS),$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(STAMPS)/metal_change.sha,$(FLOW_DIR)/metal_change.tcl $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(SDC_ALL) $(METAL_LAYER_HOOK_FILE) $(METAL_CHANGE) $(METAL_START)/final.def $(METAL_CHAINS),$(CLK_CORE_PERIOD) $(TOOL_VERSIONS)))
 
 $(FINAL) &: $(STAMPS)/metal_change.sha | $(LOGS)
 	rm -rf $(BUILD)/final $(BUILD)/6_eco.odb $(BUILD)/6_eco.def
@@ -127,7 +130,7 @@ finish: $(FINAL)
 
 # Hand-off views
 HANDOFF := $(BUILD)/handoff
-$(eval $(call stamp_rule,$(STAMPS)/views.sha,$(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/flatten_sdc.py scripts/check_abstract.tcl scripts/check_views.tcl signoff/$(BLOCK).limits.toml $(FINAL),$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(STAMPS)/views.sha,$(FLOW_DIR)/views.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/flatten_sdc.py scripts/check_abstract.tcl scripts/check_views.tcl signoff/$(BLOCK).limits.toml $(FINAL),$(CLK_CORE_PERIOD) $(TOOL_VERSIONS)))
 
 # Each corner's timing view is written in a session of its own, so that no
 # other corner's delays leak into it.
@@ -182,7 +185,7 @@ port-requirements-probe: $(HANDOFF)/$(DESIGN).gds
 	@echo "port-requirements-probe: the table fails the bad view"
 
 # Checks on the placed design
-$(eval $(call stamp_rule,$(STAMPS)/place_check.sha,scripts/check_place.tcl $(FLOW_COMMON) $(SDC_ALL) $(BUILD)/4_place.odb,$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(STAMPS)/place_check.sha,scripts/check_place.tcl $(FLOW_COMMON) $(SDC_ALL) $(BUILD)/4_place.odb,$(CLK_CORE_PERIOD) $(TOOL_VERSIONS)))
 
 $(BUILD)/reports/place_checks.rpt: $(STAMPS)/place_check.sha | $(LOGS)
 	@mkdir -p $(@D)
@@ -542,7 +545,7 @@ eco-synth: eco-source
 # placed, clocked, stitched and routed. The release's own ECO and finish stages follow.
 # Synthesis runs in a make call of its own ahead of the change, whose stamp hashes its netlist.
 ECO_CHANGE := $(ECO_BUILD)/change
-$(eval $(call stamp_rule,$(ECO_BUILD)/stamps/change.sha,$(FLOW_DIR)/change.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/eco_patch.py scripts/trunk_spacing.tcl $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BUILD)/synth/synth.v,$(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(ECO_BUILD)/stamps/change.sha,$(FLOW_DIR)/change.tcl $(FLOW_COMMON) $(SDC_ALL) scripts/eco_patch.py scripts/trunk_spacing.tcl $(ECO_BASE)/final.def $(ECO_BASE)/final.v $(ECO_BUILD)/synth/synth.v,$(CLK_CORE_PERIOD) $(TOOL_VERSIONS)))
 
 $(ECO_BUILD)/6_route.odb $(ECO_BUILD)/6_route.def &: $(ECO_BUILD)/stamps/change.sha
 	rm -rf $(ECO_CHANGE)

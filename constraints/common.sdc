@@ -60,5 +60,5 @@ set_output_delay -min 0.0 {*}[at_mean_arrival clk_core] [get_ports {scan_out[*]}
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_adc [get_ports rst_adc_n]
 set_input_delay 0.0 -clock clk_reg [get_ports rst_reg_n]
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_reg_n}]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_reg_n}]

@@ -1,6 +1,7 @@
 # Messina-PAC layout constraints: functional clocks with the scan controls left free
 
-create_clock -name clk_core -period 7.142 [get_ports clk_core]
+source constraints/core_period.sdc
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_clock -name clk_adc -period 8.012 [get_ports clk_adc]
 create_clock -name clk_reg -period 15.625 [get_ports clk_reg]
 

@@ -14,4 +14,6 @@ create_clock -name clk_reg -period 40 -waveform {0 20} [get_ports clk_reg]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The reset bounds in the common constraints count the functional core period
+source constraints/core_period.sdc
 source constraints/common.sdc

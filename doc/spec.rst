@@ -2036,3 +2036,125 @@ rose by 0.36 mW but stays within the derivative's 54.5 mW. The read path lost
 0.25 ns to the 256x32's longer clock to output, and the 0.15 ns clock lead was
 kept, because the path still has over 1 ns at the slow corner. The two macro
 figures come from the hand-off views (``make macro-paths``).
+
+The speed grade messina_pac_f166
+--------------------------------
+
+The speed grade ``messina_pac_f166`` is the eight-macro block with clk_core at
+166.4 MHz (6.0096 ns), the chip's 499.2 MHz clock divided by three, so that the
+chip needs no separate 140 MHz source. It is a level of its own with its own
+limits (``signoff/messina_pac_f166.limits.toml``), design file
+(``design_f166.json``), flow settings (``flow/messina_pac_f166.tcl``) and build
+folder (``build/messina_pac_f166``).
+
+What does not change: the RTL (the folded sources with ``acc_memory`` of
+``rtl/memory_2x16/``), function, ports, registers, ``ID`` 0x50AC0303, latency
+in core cycles, the macros, clk_adc and clk_reg with their periods, every
+uncertainty, the port budgets, scan shift at 25 MHz, the hold margin of 50 ps,
+the outline (die 1929.12 x 1205.82 µm), the pins and their order, the power
+grid, the macros' places, the yield rules, full scan with lockup latches and
+eight balanced chains, clock gating and the spare plan of release 1.4. The
+block still treats clk_core as asynchronous to the other two clocks. The one
+testbench judges all three blocks; it takes the core period from
+``+period_ns``, which every run of the speed grade's design file passes.
+
+What changes: clk_core's period, every bound that counts one core period, and
+the layout, which is new, from the folded sources, at the new period.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints hold no core period of their own. ``constraints/core_period.sdc``
+reads it from ``CLK_CORE_PERIOD``, which the make flow takes from the level's
+design file and the sign-off from the level's mode variables, and stops where
+it is not set. The functional clock, the crossing bounds of the FIFO's Gray
+pointers and of the register handshake (``constraints/crossings.sdc``) and the
+reset bounds (``constraints/common.sdc``) all use it. At 6.0096 ns two values
+of a pointer that steps on edges 6.01 ns apart can no longer both be in flight
+within the bound (design review, finding S4). The eight-macro block and the
+derivative read 7.142 ns, and their constraints as the timer reads them are the
+same as before, line for line (``write_sdc`` of the three modes compared).
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The macros' read path (``B_DOUT`` to the read-data flops ``stored_i`` and
+``stored_q``) and the accumulate's write path (read-data flop, add, saturate,
+clear-select, into ``A_DIN``) share the macros' clock. A lead ``L`` of the
+macro clock pins on the flops moves slack from the write side to the read
+side, ns for ns. The accumulate stays one cycle, as the requirements fix it.
+
+At the slow corner the macro's clock to output is 5.07 ns, 5.38 ns with the
+5% late derate and its load. With the uncertainty of 0.22 ns and the flop's
+setup of 0.32 ns, the read path needs ``L`` of at least about
+5.38 + 0.22 + 0.32 - 6.01 = -0.09 ns, less what the common clock path
+returns, before wire. The placement trial at the new period (run r34) measured
+the two sides with ``make macro-paths`` at each stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage (slow corner)
+     - Read data
+     - Macro inputs
+     - Lead
+   * - Placement, ideal clocks
+     - +0.110 ns
+     - +1.379 ns
+     - none
+   * - Clock tree, lead 0.15 ns planned
+     - -0.086 ns
+     - +0.918 ns
+     - 0.171 ns (bank 3: 0.00 ns)
+   * - Clock tree, lead 0.45 ns planned
+     - +0.327 ns
+     - +0.726 ns
+     - 0.536 ns
+
+With the eight-macro block's lead of 0.15 ns the read side misses, and the tree
+left bank 3's pair with no lead at all. The speed grade plans 0.45 ns
+(``sram_clock_lead``), which the tree built as 0.45 to 0.58 ns on every macro.
+The two sides then keep +0.33 and +0.73 ns at the clock tree stage. The lead
+helps hold into the macro inputs too, which kept +0.116 ns at the fast corner.
+The read-data flops sit beside their macros' ``B_DOUT`` pins and the bank's
+adders between the read-data flops and ``A_DIN``, as the floorplan of the
+eight-macro block already places them, so no placement constraint is added.
+
+Rotating code
+~~~~~~~~~~~~~
+
+The rotating code's bus into the 632 first-stage flops of the eight trees is
+the main risk (design review, finding S1): each code bit drives terms across a
+lane region. At placement with ideal clocks the worst such path missed by
+0.05 ns before repair, and at the clock tree stage with no code lead it kept
++0.10 ns. The speed grade leads the clock pins of ``u_code``'s 261 flops by
+0.20 ns (``code_clock_lead``), which the tree builds as skew as it builds the
+macro lead. The code's own inputs (its rotation, from ``u_code``'s own flops,
+and its load from the register file) kept more than 1.0 ns with the lead, and
+the bus +0.48 ns. The tree cut after level 3, the fallback, would add about
+288 flops and 3 mW, which the glitch goal cannot take, and is not planned.
+
+RTL
+~~~
+
+No RTL change is planned. A change would need a report as its reason, would
+keep the locked testbench passing at 6.0096 ns and at 7.142 ns and the latency
+that the bench and the interface page state, and would live in files that only
+``design_f166.json`` lists, so that the netlists of release 1.5 and of the
+derivative stay as released (design review, finding S5).
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The core idles on a quarter of its cycles at 166.4 MHz (499.2 against
+665.6 Msps) instead of 11%. A register behind a valid bit or an accept gate is
+clocked as often per second as before, so the datapath, the rotating code and
+the macros cost about the same, and what rises by 19% is what is clocked in
+every cycle: the clock tree above the gates, the gates themselves and the
+ungated flops. Release 1.5's 53.05 mW (run r29) then gives about 56 mW before
+closure, within the limit of 62.7 mW. The glitch increment of about 8.0 mW
+follows the accepts and stays, so the goal of 65.35 mW with glitches holds the
+sign-off figure to about 57.3 mW (design review, finding S2), and each
+closure step is weighed by its power. The larger leads lengthen the tree: the
+flops' mean insertion grew from 2.27 to 2.52 ns at the slow corner.

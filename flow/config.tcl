@@ -98,6 +98,9 @@ set cts_max_skew 0.15
 
 # SRAM clock lead, balancing the accumulate path into the macros against the read path out
 set sram_clock_lead -0.15
+# A clock lead on the rotating code's flops, which the speed grade sets; none here
+set code_clock_lead 0.0
+set code_clock_cells {u_code.*}
 set setup_margin 0.0
 
 # Hold repair keeps 0.15 ns in hand, because at the SRAM inputs the fast corner reads up to

@@ -19,10 +19,12 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD = "7.142" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_CORE_PERIOD = "7.142" }
 
 # Port budgets in shift, as in the functional mode
 [[timing.port]]

@@ -1,0 +1,14 @@
+# Layout settings of the speed grade messina_pac_f166, the eight-macro block with clk_core
+# at 166.4 MHz, which config.tcl reads after the eight-macro block's own. Only what differs
+# stands here. The outline, pins, power grid, macros' places and the spare plan are the
+# eight-macro block's.
+
+# Clock tree
+# The macros' read path (B_DOUT to the read-data flops) and the accumulate's write path (read-data
+# flop, adder, saturation and clear-select into A_DIN) share one clock. At 6.0096 ns the clock tree
+# stage left the read side at -0.09 ns and the write side at +0.92 ns with the eight-macro block's
+# lead of 0.15 ns, so the lead grows by the difference over two.
+set sram_clock_lead -0.45
+# The rotating code's bus into the eight trees' first stage kept +0.10 ns at the clock tree stage,
+# and the code's own inputs more than 0.4 ns: a lead on u_code's flops moves slack onto the bus.
+set code_clock_lead -0.20
