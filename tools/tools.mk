@@ -96,4 +96,4 @@ glitch-estimate: $(WORKLOAD_VCD) | $(LOGS)
 	@$(call power_total,$(BUILD)/reports/power_$(STAGE)_glitch.rpt)
 
 # Wrap test of the event time: the RTL with the accepted-beat count forced close to 2**32
-WRAP_SIMULATE = $(CHECK_SIM) --top event_time_wrap_tb $(WRAP_FILES) $(RTL)
+WRAP_SIMULATE = $(CHECK_SIM) --top event_time_wrap_tb $(WRAP_FILES) $(RTL) +period_ns=$(CLK_CORE_PERIOD)
