@@ -44,7 +44,7 @@ include tools/tools.mk
         power-with-glitches power-with-glitches-probe \
         floorplan-check floorplan-probe macro-paths bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
-        ci-bench ci-derivative ci-release-1-4 signoff-eight signoff-derivative fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
+        ci-bench bench-standin ci-derivative ci-speed-grade ci-release-1-4 signoff-eight signoff-derivative signoff-speed-grade fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
 
 all: finish
 
@@ -162,7 +162,7 @@ views: $(HANDOFF)/$(DESIGN).gds
 
 # Pictures and the pin table of the documents, from the final layout and its abstract.
 # Their outputs are committed, with the suffix _w32 for the derivative's.
-FIGURE_SUFFIX := $(if $(filter $(DESIGN)_w32,$(BLOCK)),_w32,)
+FIGURE_SUFFIX := $(patsubst $(DESIGN)%,%,$(BLOCK))
 
 doc-figures: $(HANDOFF)/$(DESIGN).gds spare-report
 	cp $(BUILD)/final/final.png doc/images/layout$(FIGURE_SUFFIX).png
@@ -249,13 +249,18 @@ change-paths: $(HANDOFF)/$(DESIGN).gds
 	done
 
 # Slack out of the macros' read data and into their inputs, at the slow and fast corners
-macro-paths: $(HANDOFF)/$(DESIGN).gds
-	rm -f $(BUILD)/reports/macro_paths.rpt
+# make macro-paths PATHS_STAGE=place or cts measures a stage before the final layout
+PATHS_STAGE ?= final
+MACRO_PATHS_INPUT := $(if $(filter final,$(PATHS_STAGE)),$(HANDOFF)/$(DESIGN).gds,$(BUILD)/$(if $(filter place,$(PATHS_STAGE)),4_place,5_cts).def)
+MACRO_PATHS_REPORT := $(BUILD)/reports/macro_paths$(if $(filter final,$(PATHS_STAGE)),,_$(PATHS_STAGE)).rpt
+
+macro-paths: $(MACRO_PATHS_INPUT)
+	rm -f $(MACRO_PATHS_REPORT)
 	for corner in slow fast; do \
-	  FLOW_BUILD=$(BUILD) PATHS_CORNER=$$corner QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/macro_paths.tcl \
-	    | grep "^MACRO-PATHS" | tee -a $(BUILD)/reports/macro_paths.rpt; \
+	  FLOW_BUILD=$(BUILD) PATHS_STAGE=$(PATHS_STAGE) PATHS_CORNER=$$corner QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init scripts/macro_paths.tcl | grep "^MACRO-PATHS" | tee -a $(MACRO_PATHS_REPORT); \
 	done
-	test "$$(grep -c '^MACRO-PATHS PASS' $(BUILD)/reports/macro_paths.rpt)" = 2
+	test "$$(grep -c '^MACRO-PATHS PASS' $(MACRO_PATHS_REPORT))" = 2
 
 # Shift-mode slack of the scan ports and lockup hops, at the slow and fast corners
 scan-timing: $(HANDOFF)/$(DESIGN).gds
@@ -336,15 +341,34 @@ sim:
 	$(SIMULATE)
 
 # Continuous integration runs the bench, mutants, coverage and wrap test of both memory
-# organizations, the derivative's flow through placement with its checks, and release 1.4's
-# flow through placement in a copy of its own commit, with the spare cells' report on each
-# placed layout and its probe. The steps run in this order, and the first failure ends the run.
+# organizations at 7.142 ns, the speed grade's bench at 6.0096 ns and the stand-in of both
+# organizations at that period, the flows of the derivative and of the speed grade through
+# placement with their checks, and release 1.4's flow through placement in a copy of its own
+# commit, with the spare cells' report on each placed layout and its probe. The steps run in
+# this order, and the first failure ends the run.
 .NOTPARALLEL: ci
-ci: ci-bench ci-derivative ci-release-1-4
+ci: ci-bench ci-derivative ci-speed-grade ci-release-1-4
 
 ci-bench:
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench event-time-wrap
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench event-time-wrap
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 bench event-time-wrap
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench-standin
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench-standin
+
+# Stand-in for the bench, mutants and coverage at the speed grade's period, for both memory
+# organizations. The testbench's resets runs cannot pass at 6.0096 ns (signoff/pending), so they
+# keep 7.142 ns here and every other run takes 6.0096 ns. It is not a sign-off.
+STANDIN_PERIOD := 6.0096
+
+bench-standin:
+	@mkdir -p $(BUILD)/standin
+	python3 scripts/standin_design.py $(DESIGN_FILE) --period $(STANDIN_PERIOD) > $(BUILD)/standin/design.json
+	signoff run $(SIGNOFF_CONFIG) -D design=$(BUILD)/standin/design.json --only $(BENCH_CHECKS) --out $(BUILD)/standin/signoff
+
+ci-speed-grade:
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 place place-check spare-report-place spare-probe equivalence early floorplan-check
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 macro-paths PATHS_STAGE=place
 
 ci-derivative:
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 place place-check spare-report-place spare-probe equivalence early floorplan-check \
@@ -359,12 +383,17 @@ signoff:
 	$(MAKE) --no-print-directory signoff-eight || status=1; \
 	$(MAKE) --no-print-directory fold-proof || status=1; \
 	$(MAKE) --no-print-directory signoff-derivative || status=1; \
+	$(MAKE) --no-print-directory signoff-speed-grade || status=1; \
 	exit $$status
 
 signoff-eight: metal-signoff
 
 signoff-derivative:
 	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_w32 signoff-layout event-time-wrap spare-report floorplan-check macro-paths
+
+# The speed grade's frozen check compares with release 1.4's layout, which metal-base builds
+signoff-speed-grade: metal-base
+	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_f166 signoff-layout event-time-wrap spare-report floorplan-check macro-paths
 
 # Sign-off of a layout
 # The sign-off command first, then the project's own checks on the final netlist

@@ -770,7 +770,7 @@ CIR read, the priority of port B, the readout half and the window swap are the
 same logic on one address. The four-state check sees no unknown control
 output, because the first symbol writes without reading. A 154 µm gap gives
 about 385 usable vertical tracks on each of Metal2 and Metal4 for at most about
-208 wires. The outline passes the die limit only above about 764,750 µm² of
+208 wires. The die would exceed its limit only above about 764,750 µm² of
 cells, 2% over the frozen netlist.
 
 The first pass also corrected three budgets without a failing case. The macro's

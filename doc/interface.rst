@@ -5,12 +5,20 @@ This page specifies what is seen at the ports and registers of ``messina_pac``. 
 testbench can be written from it alone. Widths that depend on the requantized sample
 width are given for the parameter ``SAMPLE_W`` (3 to 5), which the ID register reports.
 
-The page holds for both blocks of release 2.0: the eight-macro block and the
+The page holds for the blocks of release 2.0: the eight-macro block and the
 derivative ``messina_pac_w32``, which keeps each bank's sums in one 256x32 macro
 instead of a pair of 256x16 macros. The derivative has the same ports, register map,
 reset values, latency and throughput, and reads the same ``ID``, so software and the
 testbench see no difference. Its outline, the positions of its pins and its hand-off
 views differ (integration notes, section "The derivative messina_pac_w32").
+
+It also holds for the speed grade ``messina_pac_f166`` of release 2.1, the eight-macro
+block with ``clk_core`` at 166.4 MHz (6.0096 ns) in release 1.5's outline and pins. Its
+ports, registers, reset values, ``ID`` and every latency counted in ``clk_core`` cycles
+are release 1.5's. What the page counts in ``clk_core`` cycles therefore takes 16% less
+time. For example, a CIR read that meets the accumulation waits at most 12 cycles,
+72 ns instead of 86 ns. Throughput stays 499.2 Msps, because chain A sets it, and the
+core idles on about a quarter of its cycles instead of 11%.
 
 Ports
 -----
@@ -32,7 +40,7 @@ the clock named in the table, and outputs change after that edge.
      - 1
      -
      - north
-     - Core clock, 140 MHz (7.142 ns)
+     - Core clock, 140 MHz (7.142 ns), or 166.4 MHz (6.0096 ns) in the speed grade
    * - ``clk_adc``
      - in
      - 1

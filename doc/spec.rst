@@ -135,7 +135,7 @@ overrun.
 The write pointer reaches clk_core through three flops, and the core pops a word
 in the cycle after it becomes visible. A beat therefore spends 21 to 29 ns in
 the FIFO, which is up to four beats at 8.012 ns. The write side sees the read
-pointer about two clk_adc cycles late, so it counts at most about six words in
+pointer three clk_adc edges late, so it counts at most about six words in
 use and does not find the FIFO full at the nominal clocks.
 
 Accept and bubbles
@@ -879,7 +879,7 @@ All signals between domains go through these crossings.
      - Gray code, three flops
    * - clk_core to clk_adc
      - FIFO read pointer
-     - Gray code, two flops
+     - Gray code, three flops
    * - clk_adc to clk_core
      - FIFO words
      - Qualified by the write pointer
@@ -2071,7 +2071,7 @@ it is not set. The functional clock, the crossing bounds of the FIFO's Gray
 pointers and of the register handshake (``constraints/crossings.sdc``) and the
 reset bounds (``constraints/common.sdc``) all use it. At 6.0096 ns two values
 of a pointer that steps on edges 6.01 ns apart can no longer both be in flight
-within the bound (design review, finding S4). The eight-macro block and the
+within the bound (design review, finding V4). The eight-macro block and the
 derivative read 7.142 ns, and their constraints as the timer reads them are the
 same as before, line for line (``write_sdc`` of the three modes compared).
 
@@ -2125,7 +2125,7 @@ Rotating code
 ~~~~~~~~~~~~~
 
 The rotating code's bus into the 632 first-stage flops of the eight trees is
-the main risk (design review, finding S1): each code bit drives terms across a
+the main risk (design review, finding V1): each code bit drives terms across a
 lane region. At placement with ideal clocks the worst such path missed by
 0.05 ns before repair, and at the clock tree stage with no code lead it kept
 +0.10 ns. The speed grade leads the clock pins of ``u_code``'s 261 flops by
@@ -2139,10 +2139,11 @@ RTL
 ~~~
 
 No RTL change is planned. A change would need a report as its reason, would
-keep the locked testbench passing at 6.0096 ns and at 7.142 ns and the latency
-that the bench and the interface page state, and would live in files that only
-``design_f166.json`` lists, so that the netlists of release 1.5 and of the
-derivative stay as released (design review, finding S5).
+keep the latency that the testbench and the interface page state, would pass
+the testbench's runs at 6.0096 ns and at 7.142 ns as the unchanged design does,
+and would live in files that only ``design_f166.json`` lists, so that the
+netlists of release 1.5 and of the derivative stay as released (design review,
+finding V5).
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -2155,6 +2156,6 @@ every cycle: the clock tree above the gates, the gates themselves and the
 ungated flops. Release 1.5's 53.05 mW (run r29) then gives about 56 mW before
 closure, within the limit of 62.7 mW. The glitch increment of about 8.0 mW
 follows the accepts and stays, so the goal of 65.35 mW with glitches holds the
-sign-off figure to about 57.3 mW (design review, finding S2), and each
+sign-off figure to about 57.3 mW (design review, finding V2), and each
 closure step is weighed by its power. The larger leads lengthen the tree: the
 flops' mean insertion grew from 2.27 to 2.52 ns at the slow corner.

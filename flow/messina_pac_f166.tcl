@@ -7,8 +7,9 @@
 # The macros' read path (B_DOUT to the read-data flops) and the accumulate's write path (read-data
 # flop, adder, saturation and clear-select into A_DIN) share one clock. At 6.0096 ns the clock tree
 # stage left the read side at -0.09 ns and the write side at +0.92 ns with the eight-macro block's
-# lead of 0.15 ns, so the lead grows by the difference over two.
-set sram_clock_lead -0.45
+# lead of 0.15 ns. We lead by 0.30 ns more, not the full half difference, because the tree builds
+# more lead than it is asked for and every extra 0.1 ns of insertion costs clock power.
+set sram_clock_lead [env_or SRAM_CLOCK_LEAD -0.45]
 # The rotating code's bus into the eight trees' first stage kept +0.10 ns at the clock tree stage,
-# and the code's own inputs more than 0.4 ns: a lead on u_code's flops moves slack onto the bus.
-set code_clock_lead -0.20
+# and the code's own inputs more than 1.2 ns, so a lead on u_code's flops moves slack onto the bus.
+set code_clock_lead [env_or CODE_CLOCK_LEAD -0.20]

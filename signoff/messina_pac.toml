@@ -1,8 +1,10 @@
 include = "signoff/messina_pac.limits.toml"
-design = "design.json"
+design = "$design"
 
-# The build folder; a trial layout elsewhere is judged with -D build=FOLDER
+# The design file and the build folder; a stand-in run or a trial layout elsewhere is judged
+# with -D design=FILE or -D build=FOLDER
 [vars]
+design = "design.json"
 build = "build/messina_pac"
 
 [files]

@@ -1,8 +1,10 @@
 include = "signoff/messina_pac_w32.limits.toml"
-design = "design_w32.json"
+design = "$design"
 
-# The build folder; a trial layout elsewhere is judged with -D build=FOLDER
+# The design file and the build folder; a stand-in run or a trial layout elsewhere is judged
+# with -D design=FILE or -D build=FOLDER
 [vars]
+design = "design_w32.json"
 build = "build/messina_pac_w32"
 
 [files]

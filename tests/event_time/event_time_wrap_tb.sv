@@ -57,7 +57,13 @@ module event_time_wrap_tb;
   );
 
   // Clocks
-  always #(7.142 / 2.0) clk_core = ~clk_core;
+  // The core period is the level's: 7.142 ns unless +period_ns names another
+  real core_period_ns = 7.142;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
 
   initial begin
     #2.3;
