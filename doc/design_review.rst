@@ -23,7 +23,12 @@ before its layout by working its cases through the interface, the specification
 and the spare mapping, which gave the M findings. The plan of the derivative
 ``messina_pac_w32`` (one 256x32 macro a bank, its floorplan candidates and its
 outline) was reviewed before its layout against the kit's views of the 256x32
-and release 1.4's layout, which gave W1 to W4.
+and release 1.4's layout, which gave W1 to W4. A review of release 2.0 gave N1 to
+N3. The plan of the speed grade ``messina_pac_f166`` (clk_core at 6.0096 ns) was
+reviewed before any work on it, which gave V1 to V5, and the plan as built, with
+its constraints, clock leads and flow settings, was reviewed again before its
+layout was committed, against the placement trial's reports and the locked
+testbench run at the new period, which gave V6 to V11.
 
 The testbench prints a named check for each finding that it covers, in the run
 selected by ``+test=NAME``.
@@ -737,6 +742,139 @@ selected by ``+test=NAME``.
        of cells with scan flops, core 1,872.96 x 1,164.24 µm (51.97%), die
        1,874.88 x 1,171.80 µm.
      - Floorplan check in CI
+   * - N1
+     - The README of release 2.0 held 28,000 characters, three pictures and a
+       results table of eight columns, so the current release's figures were
+       hard to find among those of six earlier ones.
+     - medium
+     - The README is short again. It opens with the design, one layout picture
+       and a table of targets against the results of the current release's
+       three blocks, and the history of every release moves to the release
+       history document.
+     - README of release 2.1
+   * - N2
+     - The hand-off cells of all three blocks are named ``messina_pac``, so a
+       chip library can hold only one of them.
+     - low
+     - None. The chip carries one block and the testbench instantiates
+       ``messina_pac``. The item stays open in the README.
+     - README's open items
+   * - N3
+     - A sentence of the derivative's review said that the outline passes the
+       die limit only above a cell area, the opposite of what was meant.
+     - low
+     - The sentence says that the die would exceed its limit above that area.
+     - This document
+   * - V1
+     - The rotating code's bus into the first tree stage kept +1.133 ns at
+       7.142 ns on release 1.4's layout, which is +0.001 ns at 6.0096 ns, and
+       other layouts would miss by up to 0.19 ns. The fallback, a tree cut
+       after level 3, adds about 288 flops and 3 mW.
+     - high
+     - A placement trial at the new period before the layout, and a clock lead
+       of 0.20 ns on ``u_code``'s 261 flops, built by the tree as skew, with
+       the code's own inputs checked (over 1.0 ns after the tree). The cut is
+       not taken.
+     - Run r34 (the bus at +0.10 ns after the tree without the lead, +0.48 ns
+       with it), and the sign-off timing of the speed grade, whose worst
+       setup path is this bus
+   * - V2
+     - With release 1.5's glitch increment of 8.0 mW, the goal of 65.35 mW
+       with glitches holds the sign-off figure to about 57.3 mW, while the
+       plan expected about 56 mW before closure and only reported the glitch
+       figure.
+     - medium
+     - The goal binds for the speed grade, and each closure step is weighed by
+       the layout tool's power at the clock tree stage.
+     - Power with glitches of the speed grade (runs r35 and r36)
+   * - V3
+     - The die-area goal alone passes an outline turned on its side, moved or
+       reordered pins, or moved TopMetal1 straps.
+     - medium
+     - ``[frozen]`` keeps ports, pins, pin order, outline and TopVia1 to
+       TopMetal2 against release 1.4's layout, which ``make metal-base``
+       rebuilds.
+     - ``frozen`` in the speed grade's sign-off
+   * - V4
+     - The crossing bounds of the FIFO's Gray pointers and the register
+       handshake, and the reset bounds, were one period of 7.142 ns. At
+       6.0096 ns a pointer can step on edges 6.01 ns apart while the bound
+       admits 7.142 ns of skew, so two values can be in flight at once.
+     - medium
+     - Every bound that counts one core period takes the level's period from
+       ``constraints/core_period.sdc``, and the other two blocks keep
+       7.142 ns with their constraints unchanged as the timer reads them.
+     - The speed grade's constraints as the sign-off reads them (every
+       crossing and reset bound at 6.0096 ns), and its crossing check
+   * - V5
+     - A register stage in a lane, the code, the search unit or the register
+       file changes the derivative's netlist, which then no longer rebuilds
+       to its released layout, and one that adds latency fails the fold
+       proof.
+     - medium
+     - An RTL change of the speed grade would live in files that only its
+       design file lists. None was needed. ``make signoff`` checks the final
+       DEFs of release 1.5 and of the derivative by their SHA-256.
+     - ``make signoff`` with the three blocks, ``make fold-proof``
+   * - V6
+     - The plan held the power that follows the accepts constant, but the
+       sign-off averages power over the whole workload run, which is 4.1%
+       shorter at the new clock (140.77 against 146.58 µs for the same
+       beats), because the register traffic between the bursts is faster. The
+       estimate is then about 57.4 mW against a ceiling of about 57.0 mW.
+       The trial's tree was also larger than release 1.5's (1,513 against
+       1,328 clock buffers).
+     - high
+     - The power at the clock tree stage judges the leads. The first layout,
+       with a macro lead of 0.45 ns, signed off at 58.12 mW and 65.99 mW with
+       glitches. A lead of 0.30 ns builds 1,328 clock buffers, 1.57 mW less at
+       the tree stage, and keeps the read path at about the code bus's slack.
+     - Run r34 (tree-stage power of four lead settings), run r35 (first
+       layout), run r36 (second layout: 56.54 mW, 64.52 mW with glitches)
+   * - V7
+     - The locked testbench places the rst_core_n release edge 1.0 to 7.012 ns
+       into a clk_adc cycle. A clk_adc beat lies on both sides of it only if
+       that phase is between 8.012 - T and T ns (T the core period), which
+       always holds at 7.142 ns but not at 6.0096 ns, where two of the four
+       releases in each resets run fail the testbench's own stimulus check.
+       The edge-3 rule is then not tested for those releases at the new
+       period.
+     - medium
+     - The testbench does not change in this release. The two resets runs of
+       the speed grade, their gate-level runs, and its coverage and mutants,
+       which cannot run while they fail, are pending rows. The stand-in runs
+       the bench, coverage and mutants of both memory organizations at
+       6.0096 ns with the resets runs at 7.142 ns. A later testbench should
+       take the phase between 8.012 - T + 1 and T - 1 ns.
+     - ``signoff/pending``, ``make bench-standin`` in CI
+   * - V8
+     - The specification cited the trial run before its record existed, and
+       the trial's stage reports summed slack by clock only, so reset
+       recovery and the reset pins' bound were not seen before sign-off.
+     - low
+     - The trial has a run record with the macro paths at both corners and
+       the built leads. The sign-off times the asynchronous group in both
+       modes at every corner.
+     - Run record r34, the speed grade's sign-off timing
+   * - V9
+     - The interface page gave clk_core only as 140 MHz and did not mention
+       the speed grade, and the CIR wait in core cycles named no clock.
+     - low
+     - The interface page and the integration notes state the grade's clock
+       and what its cycle counts take in time.
+     - Interface page, integration notes
+   * - V10
+     - The comments of the speed grade's flow settings did not match the
+       values they justified.
+     - low
+     - The comments give the measured reason for each lead.
+     - ``flow/messina_pac_f166.tcl``
+   * - V11
+     - The specification's crossing table gave the FIFO read pointer two
+       flops, while the RTL and the sign-off configuration use three.
+     - low
+     - The table and the FIFO's text say three.
+     - Crossing check of the sign-off
 
 The review of release 1.5's plan also found these cases sound. A set and a
 clear in one cycle leave the flag set, because the spares build
