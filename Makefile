@@ -44,7 +44,7 @@ include tools/tools.mk
         power-with-glitches power-with-glitches-probe \
         floorplan-check floorplan-probe macro-paths bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
-        ci-bench bench-standin ci-derivative ci-speed-grade ci-release-1-4 signoff-eight signoff-derivative signoff-speed-grade fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
+        ci-bench bench-standin ci-derivative ci-speed-grade ci-release-1-4 signoff-eight signoff-derivative signoff-speed-grade power-compare fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
 
 all: finish
 
@@ -393,7 +393,17 @@ signoff-derivative:
 
 # The speed grade's frozen check compares with release 1.4's layout, which metal-base builds
 signoff-speed-grade: metal-base
-	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_f166 signoff-layout event-time-wrap spare-report floorplan-check macro-paths
+	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_f166 signoff-layout event-time-wrap spare-report floorplan-check macro-paths \
+	  power-compare
+
+# Power by group and by rate beside release 1.5's, and the energy per accepted sample
+power-compare:
+	python3 scripts/power_compare.py \
+	  --base "Release 1.5" $(METAL_BUILD)/signoff/power/instances.tsv $(METAL_BUILD)/final/final.v \
+	  $(METAL_BUILD)/reports/power_final.rpt $(METAL_BUILD)/workload/ports.vcd \
+	  --new "$(BLOCK)" $(BUILD)/signoff/power/instances.tsv $(BUILD)/final/final.v \
+	  $(BUILD)/reports/power_final.rpt $(WORKLOAD_VCD) > $(BUILD)/reports/power_compare.rst
+	cat $(BUILD)/reports/power_compare.rst
 
 # Sign-off of a layout
 # The sign-off command first, then the project's own checks on the final netlist

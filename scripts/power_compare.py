@@ -4,6 +4,7 @@
 import argparse
 import collections
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -73,16 +74,50 @@ def summarize(instances, netlist):
     return total, groups, rates, parts
 
 
+def window_seconds(report):
+    """The length of the workload run, from the layout tool's power report on its port VCD."""
+    for line in open(report):
+        match = re.match(r"^Energy:\s+\S+ J in (\S+) s", line)
+        if match:
+            return float(match.group(1))
+    fail(f"no energy line in {report}")
+
+
+def accepted_samples(vcd):
+    """Four samples for each rising clk_adc edge that finds rxa_valid high in the port VCD."""
+    codes = {}
+    values = {}
+    beats = 0
+    with open(vcd) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["$var"] and words[4] in ("clk_adc", "rxa_valid"):
+                codes[words[3]] = words[4]
+            elif len(line) > 1 and line[0] in "01xz" and line[1:].strip() in codes:
+                name = codes[line[1:].strip()]
+                if name == "clk_adc" and line[0] == "1" and values.get("rxa_valid") == "1":
+                    beats += 1
+                values[name] = line[0]
+    if len(codes) != 2 or beats == 0:
+        fail(f"no accepted beat counted in {vcd}")
+    return 4 * beats
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", nargs=4, metavar=("LABEL", "INSTANCES", "NETLIST", "WINDOW_US"), required=True)
-    parser.add_argument("--new", nargs=4, metavar=("LABEL", "INSTANCES", "NETLIST", "WINDOW_US"), required=True)
-    parser.add_argument("--samples", type=int, required=True, help="samples accepted in the power window")
+    fields = ("LABEL", "INSTANCES", "NETLIST", "POWER_REPORT", "PORT_VCD")
+    parser.add_argument("--base", nargs=5, metavar=fields, required=True)
+    parser.add_argument("--new", nargs=5, metavar=fields, required=True)
     args = parser.parse_args()
 
     results = []
-    for label, instances, netlist, window in (args.base, args.new):
-        results.append((label, float(window)) + summarize(instances, netlist))
+    counts = set()
+    for label, instances, netlist, report, vcd in (args.base, args.new):
+        counts.add(accepted_samples(vcd))
+        results.append((label, window_seconds(report) * 1e6) + summarize(instances, netlist))
+    if len(counts) != 1:
+        fail(f"the two workload runs accept different numbers of samples: {sorted(counts)}")
+    samples = counts.pop()
     (base_label, base_window, base_total, base_groups, base_rates, base_parts), \
         (new_label, new_window, new_total, new_groups, new_rates, new_parts) = results
 
@@ -100,9 +135,9 @@ def main():
         lines += row(part, base_parts[part], new_parts[part])
     lines += row("Every core cycle", base_rates["clock"], new_rates["clock"])
     lines += row("Follows the accepts", base_rates["accepts"], new_rates["accepts"])
-    lines += ["", f"Energy per accepted sample over the power window ({args.samples:,} samples): "
-              f"{base_label} {base_total * base_window * 1e-6 / args.samples * 1e12:.1f} pJ "
-              f"({base_window:.2f} us), {new_label} {new_total * new_window * 1e-6 / args.samples * 1e12:.1f} pJ "
+    lines += ["", f"Energy per accepted sample over the workload run ({samples:,} samples): "
+              f"{base_label} {base_total * base_window * 1e-6 / samples * 1e12:.1f} pJ "
+              f"({base_window:.2f} us), {new_label} {new_total * new_window * 1e-6 / samples * 1e12:.1f} pJ "
               f"({new_window:.2f} us)"]
     print("\n".join(lines))
 

@@ -38,9 +38,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("timing", help="the sign-off run's timing/MODE folder")
     parser.add_argument("--count", type=int, default=3)
+    parser.add_argument("--all-corners", action="store_true", help="setup and hold at slow, typical and fast")
     args = parser.parse_args()
     folder = Path(args.timing)
-    for check, corner in (("setup", "slow"), ("hold", "fast")):
+    pairs = (("setup", "slow"), ("hold", "fast"))
+    if args.all_corners:
+        pairs = tuple((check, corner) for corner in ("slow", "typ", "fast") for check in ("setup", "hold"))
+    for check, corner in pairs:
         reports = sorted(folder.glob(f"{corner}_*/{check}.rpt"))
         if len(reports) != 1:
             sys.exit(f"worst_paths: expected one {corner} {check} report in {folder}")
