@@ -44,7 +44,7 @@ include tools/tools.mk
         power-with-glitches power-with-glitches-probe \
         floorplan-check floorplan-probe macro-paths bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
-        ci-bench bench-standin ci-derivative ci-speed-grade ci-release-1-4 signoff-eight signoff-derivative signoff-speed-grade power-compare fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
+        ci-bench bench-standin ci-derivative ci-speed-grade ci-release-1-4 signoff-eight signoff-derivative signoff-speed-grade power-compare resets-standin resets-standin-probe fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
 
 all: finish
 
@@ -352,7 +352,7 @@ ci: ci-bench ci-derivative ci-speed-grade ci-release-1-4
 ci-bench:
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench event-time-wrap
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench event-time-wrap
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 bench event-time-wrap
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 bench event-time-wrap resets-standin resets-standin-probe
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench-standin
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench-standin
 
@@ -365,6 +365,25 @@ bench-standin:
 	@mkdir -p $(BUILD)/standin
 	python3 scripts/standin_design.py $(DESIGN_FILE) --period $(STANDIN_PERIOD) > $(BUILD)/standin/design.json
 	signoff run $(SIGNOFF_CONFIG) -D design=$(BUILD)/standin/design.json --only $(BENCH_CHECKS) --out $(BUILD)/standin/signoff
+
+# The speed grade's resets runs, judged apart from the testbench's stimulus check that cannot
+# hold at 6.0096 ns (signoff/pending). Any other failure in them still fails.
+RESETS_DIR ?= $(BUILD)/signoff-bench/bench
+RESETS_LOGS = $(wildcard $(RESETS_DIR)/run.test=resets*.log)
+
+resets-standin:
+	@test -n "$(RESETS_LOGS)" || { echo "RESETS-STANDIN FAIL: no resets run in $(RESETS_DIR)"; exit 1; }
+	python3 scripts/resets_standin.py $(RESETS_LOGS)
+
+# The same on a log with a real failure of the edge-3 check written into it
+resets-standin-probe:
+	@test -n "$(RESETS_LOGS)" || { echo "RESETS-STANDIN FAIL: no resets run in $(RESETS_DIR)"; exit 1; }
+	mkdir -p $(PROBE_DIR)
+	sed '0,/^CHECK /s//BENCH FAIL at 1.000 ns: rst_core_n released 0.00 ns into a clk_core cycle: ACCEPTED is 1, expected 2\nCHECK /' \
+	  "$(firstword $(RESETS_LOGS))" > $(PROBE_DIR)/resets_real_failure.log
+	if python3 scripts/resets_standin.py $(PROBE_DIR)/resets_real_failure.log; then \
+	  echo "resets-standin-probe: a real failure passed"; exit 1; fi
+	@echo "RESETS-STANDIN-PROBE PASS: a real failure fails"
 
 ci-speed-grade:
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 place place-check spare-report-place spare-probe equivalence early floorplan-check
@@ -395,6 +414,7 @@ signoff-derivative:
 signoff-speed-grade: metal-base
 	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_f166 signoff-layout event-time-wrap spare-report floorplan-check macro-paths \
 	  power-compare
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 resets-standin RESETS_DIR=build/$(DESIGN)_f166/signoff/bench
 
 # Power by group and by rate beside release 1.5's, and the energy per accepted sample
 power-compare:

@@ -2111,15 +2111,27 @@ the two sides with ``make macro-paths`` at each stage:
      - +0.327 ns
      - +0.726 ns
      - 0.536 ns
+   * - Clock tree, lead 0.30 ns, as built
+     - +0.208 ns
+     - +0.787 ns
+     - 0.334 ns
+   * - Final layout, lead 0.30 ns, hand-off views
+     - +0.222 ns
+     - +0.304 ns
+     - 0.317 ns
 
 With the eight-macro block's lead of 0.15 ns the read side misses, and the tree
-left bank 3's pair with no lead at all. The speed grade plans 0.45 ns
-(``sram_clock_lead``), which the tree built as 0.45 to 0.58 ns on every macro.
-The two sides then keep +0.33 and +0.73 ns at the clock tree stage. The lead
-helps hold into the macro inputs too, which kept +0.116 ns at the fast corner.
-The read-data flops sit beside their macros' ``B_DOUT`` pins and the bank's
-adders between the read-data flops and ``A_DIN``, as the floorplan of the
-eight-macro block already places them, so no placement constraint is added.
+left bank 3's pair with no lead at all. The plan took 0.45 ns
+(``sram_clock_lead``), which the tree built as 0.45 to 0.58 ns on every macro,
+and the two sides kept +0.33 and +0.73 ns at the clock tree stage. That lead cost
+power, as the section "Closure" explains, and the layout leads by 0.30 ns. The
+lead helps hold into the macro inputs too, which keep +0.144 ns at the fast
+corner on the final layout.
+
+Timing-driven placement already puts the read-data flops in the channel along
+their macros' pin edges, at y = 151 to 155 µm over the I macros' pins and 208 to
+215 µm under the Q macros', each bank's flops within its macro's width. So the
+flow adds no placement constraint for them or for the bank's adders.
 
 Rotating code
 ~~~~~~~~~~~~~
@@ -2159,3 +2171,92 @@ follows the accepts and stays, so the goal of 65.35 mW with glitches holds the
 sign-off figure to about 57.3 mW (design review, finding V2), and each
 closure step is weighed by its power. The larger leads lengthen the tree: the
 flops' mean insertion grew from 2.27 to 2.52 ns at the slow corner.
+
+Closure
+~~~~~~~
+
+The first layout (run r35) took the leads of the plan, 0.45 ns on the macros
+and 0.20 ns on the code, and met timing at every corner in both modes, but its
+power with glitches was 65.99 mW, over the goal of 65.35 mW (design review,
+finding V6). Its tree above the gates drew 7.26 mW against release 1.5's
+5.01 mW, 45% more where the clock alone gives 19%, because the macro lead
+deepened the tree by 185 buffers. The layout tool's power at the clock tree
+stage of four lead settings (run r34) showed that the code lead costs nothing
+and that a macro lead of 0.30 ns builds the same tree as the eight-macro
+block's 0.15 ns. The flow therefore leads the macros by 0.30 ns, which keeps the
+read path at about the code bus's slack. No RTL change and no tree cut were
+needed, and the routed layout needed no change after its ECO stage.
+
+The worst path of each class at the slow corner, from the sign-off's
+extraction, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Release 1.5 at 7.142 ns
+     - Speed grade at 6.0096 ns
+   * - Rotating code into a lane's first tree stage
+     - +1.133 ns
+     - +0.149 ns
+   * - Read data from ``B_DOUT`` (``make macro-paths``, hand-off views)
+     - +1.277 ns
+     - +0.222 ns
+   * - Macro inputs, accumulate write (``make macro-paths``, hand-off views)
+     - +1.289 ns
+     - +0.304 ns
+
+Every other class keeps more: reset recovery +0.92 ns, chain B's input
++2.49 ns on clk_adc and the register port +4.20 ns on clk_reg. The worst hold at the fast corner is +0.119 ns, on chain B's
+registers, and +0.130 ns into the macro inputs, which the lead helps.
+
+Note that the hand-off's slow SPEF, which scales typical extraction, puts the
+code bus at -0.02 ns, so the chip team should time the block flat with the
+sign-off's extraction or with the Liberty views, which hold only the port paths.
+
+Power
+~~~~~
+
+The speed grade draws 56.54 mW at sign-off, 3.48 mW more than release 1.5, and
+64.52 mW with the glitch estimate, within the goal of 65.35 mW. ``make
+power-compare`` sums the sign-off's power of each instance by group and by what
+sets its rate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Share
+     - Release 1.5
+     - Speed grade
+     - Change
+   * - clk_core tree above the gates
+     - 5.01 mW
+     - 5.64 mW
+     - +0.64 mW
+   * - clk_core clock gates
+     - 1.34 mW
+     - 1.62 mW
+     - +0.27 mW
+   * - Ungated clk_core flops
+     - 2.81 mW
+     - 3.36 mW
+     - +0.55 mW
+   * - Clocked in every core cycle
+     - 9.16 mW
+     - 10.62 mW
+     - +1.46 mW
+   * - Follows the accepts
+     - 43.89 mW
+     - 45.92 mW
+     - +2.02 mW
+
+The share clocked in every cycle rose by 16%, a little under the clock's 19%,
+because the tree above the gates is smaller than release 1.5's. The share that
+follows the accepts rose by 4.6%, because the same 16,666 beats of the workload
+run take 140.76 µs instead of 146.58 µs, so the same energy is spread over less
+time. The combinational logic took 1.49 mW more, 1.0 mW of it beyond that
+ratio, from the cells that repair sized up at the shorter period. Per accepted
+sample the speed grade takes 119.4 pJ against release 1.5's 116.7 pJ, and with
+glitches about 136 pJ against 134 pJ.
