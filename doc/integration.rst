@@ -112,6 +112,58 @@ views`` writes its views to ``build/messina_pac_w32/handoff`` under the same
 file names as the eight-macro block's, and the view check found its Liberty
 within 3.3 ps of the flat timing at the same seven points.
 
+The speed grade messina_pac_f166
+--------------------------------
+
+Release 2.1 adds the speed grade ``messina_pac_f166``, the eight-macro block with
+``clk_core`` at 166.4 MHz (6.0096 ns), so that the chip can derive the core
+clock from its 499.2 MHz clock divided by three. Its outline, pins, pin order,
+supply straps on TopMetal1 and the 718 reserved Metal5 tracks are release
+1.5's, and the sign-off checks them against release 1.4's layout (``frozen``),
+so the chip can take either grade in the same place. Its ports, registers,
+``ID`` and function are release 1.5's, and its cell is also named
+``messina_pac``. ``clk_adc`` and ``clk_reg`` keep their periods, and
+``clk_core`` stays asynchronous to both.
+
+The layout is new, so the chip team must take the Liberty views, SPEF, netlist,
+GDS, abstract and scan patterns from the grade's own hand-off (``make
+BLOCK=messina_pac_f166 views`` writes them to ``build/messina_pac_f166/handoff``).
+The pin table is the eight-macro block's. The Liberty views time ``clk_core``
+at 6.0096 ns, and the grade's port requirements are:
+
+.. include:: port_requirements_f166.rst
+
+The event outputs keep their 3.7 ns budget after the ``clk_core`` edge, which
+leaves the block 2.09 ns from flop to pin at the new period. The tree leads the
+SRAM clock pins by about 0.30 ns and ``u_code``'s flops by about 0.20 ns, so the
+``clk_core`` spread is wider than in release 1.5. Its clock insertion delay
+(run r37, ``make clock-report``) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow: insertion, spread (ns)
+     - Fast: insertion, spread (ns)
+   * - ``clk_core`` flops
+     - 1.646 to 1.948, 0.301
+     - 0.640 to 0.757, 0.117
+   * - ``clk_core`` SRAM clock pins
+     - 1.513 to 1.553, 0.298 to 0.338 before the flops' mean
+     - 0.583 to 0.602, 0.126 to 0.145 before the flops' mean
+   * - ``clk_adc``
+     - 1.223 to 1.344, 0.121
+     - 0.469 to 0.520, 0.051
+   * - ``clk_reg``
+     - 0.834 to 0.854, 0.020
+     - 0.337 to 0.343, 0.006
+
+Its static IR drop is 2.21 mV on ``VDD`` and 2.05 mV on ``VSS`` (0.18% of the
+supply) at 56.54 mW, and about 64.5 mW with the glitch estimate (run r37), so
+the chip's grid up to the pins has 2.82% left. The
+view check found its Liberty within tolerance of the flat timing at the same
+seven points.
+
 Outline and pins
 ----------------
 

@@ -2188,7 +2188,7 @@ read path at about the code bus's slack. No RTL change and no tree cut were
 needed, and the routed layout needed no change after its ECO stage.
 
 The worst path of each class at the slow corner, from the sign-off's
-extraction, is:
+extraction in run r37, is:
 
 .. list-table::
    :header-rows: 1
@@ -2218,8 +2218,8 @@ sign-off's extraction or with the Liberty views, which hold only the port paths.
 Power
 ~~~~~
 
-The speed grade draws 56.54 mW at sign-off, 3.48 mW more than release 1.5, and
-64.52 mW with the glitch estimate, within the goal of 65.35 mW. ``make
+The speed grade draws 56.54 mW at sign-off (run r37), 3.48 mW more than release
+1.5, and 64.52 mW with the glitch estimate, within the goal of 65.35 mW. ``make
 power-compare`` sums the sign-off's power of each instance by group and by what
 sets its rate:
 
@@ -2260,3 +2260,56 @@ time. The combinational logic took 1.49 mW more, 1.0 mW of it beyond that
 ratio, from the cells that repair sized up at the shorter period. Per accepted
 sample the speed grade takes 119.4 pJ against release 1.5's 116.7 pJ, and with
 glitches about 136 pJ against 134 pJ.
+
+Results
+~~~~~~~
+
+Run r37 built the three blocks of release 2.1 from one commit and signed them
+off. The speed grade's figures beside release 1.5's are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5
+     - Speed grade
+   * - clk_core
+     - 7.142 ns
+     - 6.0096 ns
+   * - Setup slack at slow, hold slack at fast
+     - +1.133 ns, +0.133 ns
+     - +0.149 ns, +0.119 ns
+   * - Scan shift, clocked paths at slow and hold at fast
+     - +17.56 ns, +0.143 ns
+     - +17.53 ns, +0.148 ns
+   * - Port-register skew
+     - 0.069 ns
+     - 0.075 ns
+   * - Workload power, with glitches
+     - 53.05 mW, 61.08 mW
+     - 56.54 mW, 64.52 mW
+   * - Energy per accepted sample
+     - 116.7 pJ
+     - 119.4 pJ
+   * - Die, utilization at the floorplan and final
+     - 2,326,171 µm², 52.39%, 58.09%
+     - 2,326,171 µm², 52.33%, 58.02%
+   * - Static IR drop
+     - 0.18%
+     - 0.18%
+   * - Cells placed, spares
+     - 49,083, 89 groups
+     - 49,061, 89 groups, 96.4 µm reach
+   * - DRC, LVS, yield rules
+     - 0, clean, 0
+     - 0, clean, 0
+
+The speed grade's sign-off ends open, not passed. The locked testbench's two
+resets runs fail its own stimulus check at 6.0096 ns (design review, finding
+V7), so the sign-off cannot measure coverage and mutants, and the gate-level
+resets runs fail alike. These four checks are rows of ``signoff/pending``. Every
+other check of the resets runs passes at 6.0096 ns (``make resets-standin``),
+and with the resets runs at 7.142 ns the bench, coverage and mutants of both
+memory organizations pass at 6.0096 ns (``make bench-standin``: 100% of lines,
+branches, mutants and control mutants).

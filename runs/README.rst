@@ -375,10 +375,55 @@ the workload run at the typical corner.
      - 0
      - 883,943 (40,410 of spares)
      - 53.41 (62.00 with glitches)
+   * - `r34 <r34_speed_grade_trials.rst>`_
+     - d900fbb
+     - speed grade at 6.0096 ns: placement and four clock-lead trials through the
+       clock tree
+     - 0.21 (tree)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 50.68 to 52.25 (tree estimate)
+   * - `r35 <r35_speed_grade_first_layout.rst>`_
+     - d900fbb, working tree
+     - speed grade's first layout (macro lead 0.45 ns): sign-off FAIL on the
+       pending gate-level runs and record, 65.99 mW with glitches over the goal
+     - 0.239
+     - 0
+     - 0.124
+     - 0
+     - 0
+     - 888,314
+     - 58.12 (65.99 with glitches)
+   * - `r36 <r36_speed_grade_second_layout.rst>`_
+     - 5997998, working tree
+     - speed grade with a 0.30 ns macro lead: power and slack groups
+     - 0.149
+     - 0
+     - 0.119
+     - 
+     - 
+     - 
+     - 56.54 (64.52 with glitches)
+   * - `r37 <r37_release_2_1.rst>`_
+     - 59dc682
+     - release 2.1 candidate, three blocks with ``--record``: release 1.5 PASS
+       (30), derivative PASS (29), fold proof, speed grade OPEN (26 passed, four
+       pending rows), own checks pass
+     - 0.149
+     - 0
+     - 0.119
+     - 0
+     - 0
+     - 879,723 (speed grade)
+     - 56.54 (64.52 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 configuration, written by its ``--record`` option (``messina_pac_metal`` for
-release 1.5 and ``messina_pac_w32`` for the derivative).
+release 1.5, ``messina_pac_w32`` for the derivative and ``messina_pac_f166`` for the
+speed grade).
 
 Run r07 (``r07_mutant_survivors.rst``) changed only the testbench and reached
 no layout stage.

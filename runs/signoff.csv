@@ -27,6 +27,20 @@ messina_pac_eco,setup_slack_ns,0.503905
 messina_pac_eco,synth_cells,37218
 messina_pac_eco,timed_endpoints,31433
 messina_pac_eco,wire_length_um,3.45258e+06
+messina_pac_f166,bench_sample_rate_msps,499.25
+messina_pac_f166,cell_area_um2,879723
+messina_pac_f166,core_area_um2,2.30929e+06
+messina_pac_f166,die_area_um2,2.32617e+06
+messina_pac_f166,excepted_endpoints,1920
+messina_pac_f166,exceptions,14
+messina_pac_f166,hold_slack_ns,0.118583
+messina_pac_f166,max_delays_ns,6.0096
+messina_pac_f166,period_ns,6.0096
+messina_pac_f166,power_mw,56.536
+messina_pac_f166,setup_slack_ns,0.149176
+messina_pac_f166,synth_cells,37128
+messina_pac_f166,timed_endpoints,31439
+messina_pac_f166,wire_length_um,3.43351e+06
 messina_pac_metal,bench_sample_rate_msps,499.25
 messina_pac_metal,cell_area_um2,881325
 messina_pac_metal,core_area_um2,2.30929e+06
