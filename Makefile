@@ -412,9 +412,11 @@ signoff-derivative:
 
 # The speed grade's frozen check compares with release 1.4's layout, which metal-base builds
 signoff-speed-grade: metal-base
+	status=0; \
 	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_f166 signoff-layout event-time-wrap spare-report floorplan-check macro-paths \
-	  power-compare
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 resets-standin RESETS_DIR=build/$(DESIGN)_f166/signoff/bench
+	  power-compare || status=1; \
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 resets-standin RESETS_DIR=build/$(DESIGN)_f166/signoff/bench || status=1; \
+	exit $$status
 
 # Power by group and by rate beside release 1.5's, and the energy per accepted sample
 power-compare:

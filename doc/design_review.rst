@@ -911,6 +911,28 @@ about 385 usable vertical tracks on each of Metal2 and Metal4 for at most about
 208 wires. The die would exceed its limit only above about 764,750 µm² of
 cells, 2% over the frozen netlist.
 
+The review of the speed grade's plan also found these cases sound, on the
+placement trial's clock tree stage at the slow corner unless another is named.
+The macro's read keeps 6.0096 - 0.22 - 0.32 - 5.38 = +0.09 ns before wire and
+lead, and the built lead more than covers the wire. Hold from ``B_DOUT`` at the
+fast corner keeps about +1.0 ns, because the fastest clock to output is 1.73 ns
+with the early derate and the lead is at most 0.58 ns. The code's own inputs
+keep at least +1.01 ns with the code lead. The search unit keeps +0.33 ns
+(``scaled_noise``), its four-lag compare +1.33 ns and its pass vector +0.95 ns.
+The register file's reply word keeps +0.68 ns, and it crosses to clk_reg at
+least two clk_reg periods after it is loaded, far inside its 6.0096 ns bound.
+Every clock-gate enable keeps at least +0.70 ns (the event-time gate). The core
+idles on 25% of its cycles, and the write side sees a pop at most
+4 x 6.0096 + 3 x 8.012 = 48.1 ns after its push, 6 of the FIFO's 8 entries, so
+it never finds the FIFO falsely full. The overrun and workload runs pass at
+6.0096 ns. rst_adc_n's 32.05 ns span at least five clk_core edges, and the
+two-stage reset synchronizers need no change. The event output leaves
+6.0096 - 3.7 - 0.22 = 2.09 ns from flop to pin. Scan shift at 25 MHz is
+unchanged. Throughput stays 499.25 Msps. Every testbench check that counts in
+nanoseconds scales with the core period or uses another clock's, apart from the
+release placement of finding V7, and the workload, windows, search,
+chain_b_overrun and event_time runs pass at 6.0096 ns.
+
 The first pass also corrected three budgets without a failing case. The macro's
 clock to data out reaches 5.39 ns at the corner of its table, not 5.27 ns, which
 leaves about 0.8 ns for the wire to the read-data flops. The first lane stage

@@ -419,6 +419,18 @@ the workload run at the typical corner.
      - 0
      - 879,723 (speed grade)
      - 56.54 (64.52 with glitches)
+   * - `r38 <r38_release_2_1_handoff.rst>`_
+     - f6a2d17
+     - release 2.1: three blocks with ``--release`` from a fresh clone, release
+       1.5 PASS (31), derivative PASS (30), speed grade FAIL on its four pending
+       rows only (27 passed), same DEFs as r37, own checks pass
+     - 0.149
+     - 0
+     - 0.119
+     - 0
+     - 0
+     - 879,723 (speed grade)
+     - 56.54 (64.52 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 configuration, written by its ``--record`` option (``messina_pac_metal`` for

@@ -15,7 +15,9 @@ workload run at 6.0096 ns (``make power-estimate glitch-estimate STAGE=5_cts``):
 With ideal clocks at placement the worst path was the rotating code into lane
 3's first tree stage, -0.05 ns before repair. The code bit's flop drove 0.16 pF
 at 1.0 ns of slew, which the tree stage's repair later fixed. The read data out
-of the macros kept +0.110 ns and the macro inputs +1.379 ns.
+of the macros kept +0.110 ns and the macro inputs +1.379 ns. The placed layout's
+power estimate, before any clock tree, was 40.38 mW, and 48.27 mW with
+glitches.
 
 .. list-table::
    :header-rows: 1
@@ -70,4 +72,6 @@ the code lead: a 0.45 ns lead takes 185 more clock buffers and 1.6 mW, while
 inputs kept +1.01 ns, the event-time gate's enable +0.70 ns and the search unit
 +0.33 ns. Hold into the macro inputs kept +0.116 ns at the fast corner after
 the tree's repair. Power at D was not measured at 8 threads, and the tree stage
-of A was not estimated.
+of A was not estimated. Setting C built at 8 threads (the layout that was
+kept, run r36) gives the same tree-stage figures as at 4 threads: +0.208 ns,
+0.334 ns of lead, 50.68 and 58.40 mW.
