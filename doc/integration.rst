@@ -260,9 +260,9 @@ Clocks
      - Register port, the same clock as the register master
 
 The three clocks are asynchronous to each other in functional mode, and the
-block assumes no phase relation between them. ``clk_core`` must run faster than
-``clk_adc``, because the core takes one chain A beat per cycle and its FIFO
-absorbs only the difference in phase.
+block assumes no phase relation between them. The core takes one chain A beat
+per cycle and its FIFO absorbs only the difference in phase, so the clocks keep
+the frequencies and tolerance that the interface page gives.
 
 The clock trees start at the clock pins. The table gives the insertion delay
 from each pin to the flops' clock pins, from the clock report of run r25

@@ -174,9 +174,13 @@ the clock named in the table, and outputs change after that edge.
      - north
      - Scan chain outputs, low in the RTL
 
+Each clock runs at its nominal frequency within 0.05%. Other frequencies are not
+supported.
+
 In functional mode ``scan_en`` and ``scan_mode`` are held low and ``scan_in`` is
-ignored. After every reset the outputs are ``evt_valid`` = 0, ``evt_data`` = 0,
-``reg_ack`` = 0, ``rxb_out`` = 0 and ``scan_out`` = 0.
+ignored. From the assertion of a reset, the outputs of its domain are 0: ``evt_valid``
+and ``evt_data`` for ``rst_core_n``, ``reg_ack`` and ``reg_rdata`` for ``rst_reg_n``,
+and ``rxb_out`` for ``rst_adc_n``. ``scan_out`` is 0 in the RTL.
 
 Receive chain A
 ---------------
@@ -270,7 +274,9 @@ looks at lags 488 to 507 and 0 to 11, finds 500 first, and reports 500.
 
 An event raises ``evt_valid`` for one ``clk_core`` cycle, no later than 200 ``clk_core``
 cycles after the window's last beat was accepted. ``evt_data`` holds the event word from
-that cycle until the next event, and ``EVENT`` reads the same word.
+that cycle until the next event, and ``EVENT`` reads the same word. ``NOISE``,
+``NOISE_VALID``, ``THRESHOLD``, ``WINDOWS``, ``MISSED`` and the CIR take a window's
+results within the same 200 ``clk_core`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +361,8 @@ one cycle before the next request. ``reg_rdata`` is 0 after a write, and it hold
 the last reply from one ``reg_ack`` to the next. While ``reg_req`` is low the master may
 change ``reg_we``, ``reg_addr`` and ``reg_wdata`` freely.
 
-A request takes about 8 ``clk_reg`` cycles. A CIR read while acquisition runs waits in
+A request takes at most 8 ``clk_reg`` cycles from the edge that first samples ``reg_req``
+high to the edge that raises ``reg_ack``. A CIR read while acquisition runs waits in
 the core for a free memory cycle, which adds up to 12 ``clk_core`` cycles.
 
 Registers
@@ -416,8 +423,9 @@ read-only fields are ignored.
      - 2
      - W1C
      - 0
-     - ``INPUT_LOST``: the core saw ``rst_adc_n`` asserted while out of its own
-       reset
+     - ``INPUT_LOST``: ``rst_adc_n`` was asserted while the core was out of its own
+       reset. An ``rst_adc_n`` that is already asserted when the core leaves its
+       reset does not set it.
    * -
      -
      - 3
