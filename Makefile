@@ -110,7 +110,7 @@ ifeq ($(METAL_LAYOUT),)
 $(eval $(call layout_rule,eco,$(BUILD)/6_eco.odb $(BUILD)/6_eco.def,$(BUILD)/6_route.odb scripts/trunk_spacing.tcl))
 $(eval $(call layout_rule,finish,$(FINAL),$(BUILD)/6_eco.odb))
 else
-$(eval $(call stamp_rule,$(STAMPS)/metal_change.sha,$(FLOW_DIR)/metal_change.tcl $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(SDC_ALL) $(METAL_LAYER_HOOK_FILE) $(METAL_CHANGE) $(METAL_START)/final.def $(METAL_CHAINS),$(CLK_CORE_PERIOD) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,$(STAMPS)/metal_change.sha,$(FLOW_DIR)/metal_change.tcl $(FLOW_DIR)/finish.tcl $(FLOW_COMMON) $(SDC_ALL) $(METAL_LAYER_HOOK_FILE) $(METAL_CHANGE) $(METAL_CHANGE_SOURCES) $(METAL_START)/final.def $(METAL_CHAINS),$(CLK_CORE_PERIOD) $(TOOL_VERSIONS)))
 
 $(FINAL) &: $(STAMPS)/metal_change.sha | $(LOGS)
 	rm -rf $(BUILD)/final $(BUILD)/6_eco.odb $(BUILD)/6_eco.def
@@ -393,10 +393,10 @@ ci-derivative:
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 place place-check spare-report-place spare-probe equivalence early floorplan-check \
 	  floorplan-probe
 
-# Full sign-off of both blocks, one after the other: release 1.5 of the eight-macro block
+# Full sign-off of the three blocks, one after the other: release 1.6 of the eight-macro block
 # (release 1.4's layout from its own commit, the change in metal alone on it, the sign-off with
 # the patched design and the project's own checks), the proof that the folded sources equal
-# release 1.5's, then the derivative from this checkout
+# release 1.6's, then the derivative and the speed grade from this checkout
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-eight || status=1; \
@@ -418,10 +418,10 @@ signoff-speed-grade: metal-base
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 resets-standin RESETS_DIR=build/$(DESIGN)_f166/signoff/bench || status=1; \
 	exit $$status
 
-# Power by group and by rate beside release 1.5's, and the energy per accepted sample
+# Power by group and by rate beside release 1.6's, and the energy per accepted sample
 power-compare:
 	python3 scripts/power_compare.py \
-	  --base "Release 1.5" $(METAL_BUILD)/signoff/power/instances.tsv $(METAL_BUILD)/final/final.v \
+	  --base "Release 1.6" $(METAL_BUILD)/signoff/power/instances.tsv $(METAL_BUILD)/final/final.v \
 	  $(METAL_BUILD)/reports/power_final.rpt $(METAL_BUILD)/workload/ports.vcd \
 	  --new "$(BLOCK)" $(BUILD)/signoff/power/instances.tsv $(BUILD)/final/final.v \
 	  $(BUILD)/reports/power_final.rpt $(WORKLOAD_VCD) > $(BUILD)/reports/power_compare.rst
@@ -640,18 +640,21 @@ eco-figures:
 eco-exceptions:
 	python3 scripts/frozen_exceptions.py $(ECO_BUILD)/reports/change.rpt $(ECO_CONFIG)
 
-# Release 1.5: a change in metal alone on release 1.4's base layers
+# Release 1.6: a change in metal alone on release 1.4's base layers
 # The checkout builds release 1.4's final layout, whose SHA-256 is checked. The change file
 # rewires free spare cells of that database with the commands of flow/metal_change.tcl, the
 # touched nets are routed again, and the change fails rather than add, remove, resize or move a
 # cell. The RTL, bench and model change is a patch on a copy of release 1.4's own sources, since
-# the base layers stand on them until the next new layout.
+# the base layers stand on them until the next new layout. Release 1.6's change file holds
+# release 1.5's and adds its own, and its patch applies after release 1.5's. Release 1.5 alone,
+# which the eight-macro block no longer builds, runs at commit 02c687d.
 METAL_BASE_COMMIT := 1908db94004a545a5a54d3e166065d3d3a95f52a
 METAL_BASE_DEF_SHA256 := ead81d96db317b563364d344a351f7c34a517fa8571181553795e062665b1dce
-# Release 1.5's final DEF, from run r29
-METAL_FINAL_DEF_SHA256 := e8739d691e086fb7565c999a6d645579942448b6f87e4f56217816f3443ef6bb
-METAL_PATCH := eco/release_1_5.patch
-METAL_CHANGE := eco/release_1_5.tcl
+# Release 1.6's final DEF, from run r39
+METAL_FINAL_DEF_SHA256 := ffd0a77c6b7b50dac0d15cebfad4c40987be79ecd07a7a6b37d24d50af495416
+METAL_PATCHES := eco/release_1_5.patch eco/release_1_6.patch
+METAL_CHANGE := eco/release_1_6.tcl
+METAL_CHANGE_SOURCES := $(abspath eco/release_1_5.tcl)
 METAL := build/metal
 METAL_SOURCE := $(METAL)/source
 METAL_BUILD := $(METAL)/$(DESIGN)
@@ -666,7 +669,7 @@ metal_variables = BUILD=$(METAL_BUILD) SYNTH_DIR=$(METAL_BUILD)/synth DESIGN_FIL
   SIGNOFF_CONFIG=$(METAL_CONFIG) XCHECK_BENCH=$(METAL_SOURCE)/tests/xcheck/xcheck_tb.sv \
   WRAP_FILES="$(METAL_SOURCE)/model/pac_model_pkg.sv $(METAL_SOURCE)/tests/event_time/event_time_wrap_tb.sv" \
   METAL_LAYOUT=1 METAL_START=$(abspath $(METAL_BASE_BUILD)/final) METAL_CHANGE=$(abspath $(METAL_CHANGE)) \
-  METAL_CHAINS=$(abspath $(METAL_BASE_BUILD)/reports/scan_chains.txt)
+  METAL_CHANGE_SOURCES="$(METAL_CHANGE_SOURCES)" METAL_CHAINS=$(abspath $(METAL_BASE_BUILD)/reports/scan_chains.txt)
 METAL_MAKE = $(MAKE) --no-print-directory $(metal_variables)
 
 # Base: release 1.4's final layout and views, built by make in a copy of release 1.4's own
@@ -696,12 +699,12 @@ metal-commit:
 	@git cat-file -e $(METAL_BASE_COMMIT)^{commit} 2>/dev/null || \
 	  { echo "METAL-SOURCE FAIL: this checkout does not hold release 1.4 ($(METAL_BASE_COMMIT))"; exit 1; }
 
-# Sources: release 1.4's own, from its commit, with the patch
+# Sources: release 1.4's own, from its commit, with the patches in order
 metal-source: metal-commit
 	rm -rf $(METAL_SOURCE)
 	mkdir -p $(METAL_SOURCE)
 	git archive $(METAL_BASE_COMMIT) design.json rtl tb model tests | tar -x -C $(METAL_SOURCE)
-	patch -p1 -s -d $(METAL_SOURCE) --no-backup-if-mismatch < $(METAL_PATCH)
+	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_source.py $(METAL_SOURCE)
 
 metal-synth: metal-source
@@ -713,8 +716,8 @@ metal-change: metal-base metal-synth
 	$(METAL_MAKE) finish views
 	@sha=$$(sha256sum < $(METAL_BUILD)/final/final.def | cut -d' ' -f1); \
 	if [ "$$sha" != "$(METAL_FINAL_DEF_SHA256)" ]; then \
-	  echo "METAL-CHANGE FAIL: the final DEF has SHA-256 $$sha, not release 1.5's $(METAL_FINAL_DEF_SHA256)"; exit 1; fi; \
-	echo "METAL-CHANGE PASS: the final DEF is release 1.5's ($(METAL_FINAL_DEF_SHA256))"
+	  echo "METAL-CHANGE FAIL: the final DEF has SHA-256 $$sha, not release 1.6's $(METAL_FINAL_DEF_SHA256)"; exit 1; fi; \
+	echo "METAL-CHANGE PASS: the final DEF is release 1.6's ($(METAL_FINAL_DEF_SHA256))"
 	$(SPARE_REPORT) --def $(METAL_BUILD)/final/final.def --used $(METAL_BUILD)/reports/metal_change.rpt \
 	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --report $(METAL_BUILD)/reports/spares.rpt --picture $(METAL_BUILD)/reports/spares.png
@@ -741,8 +744,8 @@ metal-signoff: metal-change
 	$(MAKE) --no-print-directory metal-change-probe || status=1; \
 	exit $$status
 
-# Fold of release 1.5's patch into this checkout's sources: the netlist of the eight-macro RTL
-# against release 1.5's RTL, which is release 1.4's with the patch applied
+# Fold of release 1.6's patches into this checkout's sources: the netlist of the eight-macro RTL
+# against release 1.6's RTL, which is release 1.4's with the patches applied
 FOLD_DIR := build/fold
 
 fold-proof: metal-source

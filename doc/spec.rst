@@ -925,8 +925,12 @@ The effect of each reset and its minimum length are given in the section
    core sees the level for three cycles or more. The synchronized level blocks
    the pop directly. The write pointer's synchronizer has one flop more than the
    level's, so the core sees the level no later than the cleared pointer. No
-   stale word is popped, and a window that needed one more beat is abandoned
-   rather than completed.
+   stale word is popped. The sequencer takes the level one clk_core cycle later,
+   from a flop beside ``rd_valid``. An accept is the pop of the cycle before,
+   which needs the level up, so an accept and an input loss never fall in one
+   cycle: the word popped last before the level falls is accepted, counted in
+   ``ACCEPTED`` and added to its window before the loss. A window whose last
+   beat was accepted completes, and one that needed one more beat is abandoned.
 
 ``rst_core_n``
    The core clears at once. The ADC side must flush the FIFO's write side, and

@@ -49,7 +49,8 @@ module acq_seq #(
   logic first_symbol;
   logic last_symbol;
 
-  // An accept that meets a STOP or an input loss counts as after it
+  // An accept that meets a STOP counts as after it. The FIFO shows the input loss one cycle
+  // after the last accept, never in the same cycle; the term on input_loss only keeps that order.
   assign input_loss = adc_reset_seen && !adc_reset_prev;
   assign active = phase != PHASE_IDLE;
   assign counted = accept && active && !stop && !input_loss;

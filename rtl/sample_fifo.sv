@@ -137,6 +137,7 @@ module sample_fifo #(
   logic [3:0] write_gray_synced;
   logic       overrun_toggle_synced;
   logic       overrun_toggle_seen;
+  logic       adc_ready_held;
   logic       pop;
 
   // Starts as not ready, so the core sees no input loss when both sides leave reset together
@@ -171,7 +172,10 @@ module sample_fifo #(
     .q     (overrun_toggle_synced)
   );
 
-  assign adc_reset_seen = !adc_ready;
+  // The core takes the level one cycle late, beside rd_valid. An accept is the pop of the
+  // cycle before, which needs the level up, so the level is never seen falling in the cycle of
+  // an accept, and the word popped last before it falls is accepted ahead of the input loss.
+  assign adc_reset_seen = !adc_ready_held;
   assign pop = adc_ready && read_gray != write_gray_synced;
   assign read_pointer_next = read_pointer + 4'd1;
 
@@ -184,16 +188,18 @@ module sample_fifo #(
     end
   end
 
-  // Pop, overrun edge and flush
+  // Pop, held level, overrun edge and flush
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       read_pointer <= '0;
       read_gray <= '0;
       rd_valid <= 1'b0;
+      adc_ready_held <= 1'b0;
       overrun_toggle_seen <= 1'b0;
       overrun <= 1'b0;
     end else begin
       rd_valid <= pop;
+      adc_ready_held <= adc_ready;
       overrun_toggle_seen <= overrun_toggle_synced;
       overrun <= adc_ready && overrun_toggle_synced != overrun_toggle_seen;
       if (!adc_ready) begin
