@@ -59,7 +59,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 
+# Setup repair may remove a port's buffer and leave the port on logic, which the sign-off
+# refuses, so the port nets are held meanwhile.
+set port_nets [get_nets -of_objects [get_ports *]]
+set_dont_touch $port_nets
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $port_nets
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
