@@ -410,12 +410,14 @@ signoff-eight: metal-signoff
 signoff-derivative:
 	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_w32 signoff-layout event-time-wrap spare-report floorplan-check macro-paths
 
-# The speed grade's frozen check compares with release 1.4's layout, which metal-base builds
-signoff-speed-grade: metal-base
+# The speed grade: release 2.1's layout with the change in metal alone (make speed-change), its
+# sign-off and own checks, the change report, and the floorplan check on release 2.1's layout
+signoff-speed-grade: speed-change
 	status=0; \
-	$(MAKE) --no-print-directory -k BLOCK=$(DESIGN)_f166 signoff-layout event-time-wrap spare-report floorplan-check macro-paths \
-	  power-compare || status=1; \
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 resets-standin RESETS_DIR=build/$(DESIGN)_f166/signoff/bench || status=1; \
+	$(SPEED_MAKE) -k signoff-layout event-time-wrap macro-paths power-compare || status=1; \
+	$(MAKE) --no-print-directory speed-report || status=1; \
+	MAKEFLAGS= $(MAKE) -C $(SPEED_BASE_DIR)/source BLOCK=$(DESIGN)_f166 floorplan-check THREADS=$(RELEASE_2_1_THREADS) || status=1; \
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 resets-standin RESETS_DIR=$(SPEED_BUILD)/signoff/bench || status=1; \
 	exit $$status
 
 # Power by group and by rate beside release 1.6's, and the energy per accepted sample
@@ -724,14 +726,18 @@ metal-change: metal-base metal-synth
 
 # Change report: spares used, nets touched, wire by layer, mask layers against release 1.4's GDS,
 # spares left, slack of the changed paths against release 1.4, and a picture
+# CHANGE_BASE_BUILD and CHANGE_BUILD name another change's folders (make speed-report).
+CHANGE_BASE_BUILD ?= $(METAL_BASE_BUILD)
+CHANGE_BUILD ?= $(METAL_BUILD)
+
 metal-report:
-	python3 scripts/metal_change_report.py --start-def $(METAL_BASE_BUILD)/final/final.def --def $(METAL_BUILD)/final/final.def \
-	  --start-gds $(METAL_BASE_BUILD)/final/final.gds --gds $(METAL_BUILD)/final/final.gds \
-	  --change $(METAL_BUILD)/reports/metal_change.rpt --plan flow/spare_plan.tcl --lef $(PLATFORM_LEFS) \
+	python3 scripts/metal_change_report.py --start-def $(CHANGE_BASE_BUILD)/final/final.def --def $(CHANGE_BUILD)/final/final.def \
+	  --start-gds $(CHANGE_BASE_BUILD)/final/final.gds --gds $(CHANGE_BUILD)/final/final.gds \
+	  --change $(CHANGE_BUILD)/reports/metal_change.rpt --plan flow/spare_plan.tcl --lef $(PLATFORM_LEFS) \
 	  --layers Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5 \
-	  --report $(METAL_BUILD)/reports/metal_change_report.rst --picture $(METAL_BUILD)/reports/metal_change.png
+	  --report $(CHANGE_BUILD)/reports/metal_change_report.rst --picture $(CHANGE_BUILD)/reports/metal_change.png
 	for corner in slow fast; do for step in change base; do \
-	  BASE_BUILD=$(METAL_BASE_BUILD) FLOW_BUILD=$(METAL_BUILD) PATHS_CORNER=$$corner PATHS_STEP=$$step QT_QPA_PLATFORM=offscreen \
+	  BASE_BUILD=$(CHANGE_BASE_BUILD) FLOW_BUILD=$(CHANGE_BUILD) PATHS_CORNER=$$corner PATHS_STEP=$$step QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init scripts/metal_paths.tcl || exit 1; \
 	done; done
 
@@ -743,6 +749,62 @@ metal-signoff: metal-change
 	$(MAKE) --no-print-directory metal-report || status=1; \
 	$(MAKE) --no-print-directory metal-change-probe || status=1; \
 	exit $$status
+
+# The speed grade: a change in metal alone on release 2.1's layout
+# A new layout of the mended RTL at 6.0096 ns drew 57.13 mW, and 65.41 mW with the glitch
+# estimate, over the goal of 65.35 mW (run r39), where release 2.1's layout drew 56.54 and
+# 64.52 mW. The mend therefore goes onto release 2.1's routed database on its spares, as release
+# 1.6 goes onto release 1.4's, and the layout keeps its cells, tree and margins. The base is
+# built by make in a copy of release 2.1's commit. The change's sources are this checkout's,
+# which are release 2.1's with the mend, so no patch is needed.
+SPEED_BASE_COMMIT := f6a2d173a9d7e9e24c23cc7f6221f77f854dd978
+SPEED_BASE_DEF_SHA256 := 794b971fee4ceb1ccab75b23ac8927f611268294b1a36b49ca5efe2d61559fcf
+# The speed grade's final DEF, from run r39
+SPEED_FINAL_DEF_SHA256 := 77d2ba02c69c81fa76a3d986a36983b3e7308a5398665b3ace8e7ae2685c8fbf
+SPEED_CHANGE := eco/speed_grade_2_2.tcl
+SPEED_BASE_DIR := build/releases/release_2_1
+SPEED_BASE_BUILD := $(SPEED_BASE_DIR)/source/build/$(DESIGN)_f166
+SPEED_BUILD := build/speed/$(DESIGN)_f166
+RELEASE_2_1_THREADS := 8
+speed_variables = BLOCK=$(DESIGN)_f166 BUILD=$(SPEED_BUILD) SYNTH_DIR=$(SPEED_BUILD)/synth \
+  METAL_LAYOUT=1 METAL_START=$(abspath $(SPEED_BASE_BUILD)/final) METAL_CHANGE=$(abspath $(SPEED_CHANGE)) \
+  METAL_CHAINS=$(abspath $(SPEED_BASE_BUILD)/reports/scan_chains.txt)
+SPEED_MAKE = $(MAKE) --no-print-directory $(speed_variables)
+
+# Base: release 2.1's speed grade and its views, from a copy of release 2.1's commit
+speed-base: speed-archive
+	MAKEFLAGS= $(MAKE) -C $(SPEED_BASE_DIR)/source BLOCK=$(DESIGN)_f166 views THREADS=$(RELEASE_2_1_THREADS)
+	@sha=$$(sha256sum < $(SPEED_BASE_BUILD)/final/final.def | cut -d' ' -f1); \
+	if [ "$$sha" != "$(SPEED_BASE_DEF_SHA256)" ]; then \
+	  echo "SPEED-BASE FAIL: the final DEF has SHA-256 $$sha, not release 2.1's $(SPEED_BASE_DEF_SHA256)"; exit 1; fi; \
+	echo "SPEED-BASE PASS: the final DEF is release 2.1's ($(SPEED_BASE_DEF_SHA256))"
+
+speed-archive:
+	@git cat-file -e $(SPEED_BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { [ "$$(git rev-parse --is-shallow-repository)" = true ] && git fetch -q --unshallow; } || true
+	@git cat-file -e $(SPEED_BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "SPEED-BASE FAIL: this checkout does not hold release 2.1 ($(SPEED_BASE_COMMIT))"; exit 1; }
+	@if [ "$$(cat $(SPEED_BASE_DIR)/commit 2>/dev/null)" != "$(SPEED_BASE_COMMIT)" ]; then \
+	  rm -rf $(SPEED_BASE_DIR) && mkdir -p $(SPEED_BASE_DIR)/source && \
+	  git archive $(SPEED_BASE_COMMIT) | tar -x -C $(SPEED_BASE_DIR)/source && \
+	  echo $(SPEED_BASE_COMMIT) > $(SPEED_BASE_DIR)/commit; fi
+
+# The change and the finish stage on it, the views, and the spare report with the change's list
+# of used spares
+speed-change: speed-base
+	$(SPEED_MAKE) synth
+	$(SPEED_MAKE) finish views
+	@sha=$$(sha256sum < $(SPEED_BUILD)/final/final.def | cut -d' ' -f1); \
+	if [ "$$sha" != "$(SPEED_FINAL_DEF_SHA256)" ]; then \
+	  echo "SPEED-CHANGE FAIL: the final DEF has SHA-256 $$sha, not $(SPEED_FINAL_DEF_SHA256)"; exit 1; fi; \
+	echo "SPEED-CHANGE PASS: the final DEF is the speed grade's ($(SPEED_FINAL_DEF_SHA256))"
+	$(SPARE_REPORT) --def $(SPEED_BUILD)/final/final.def --used $(SPEED_BUILD)/reports/metal_change.rpt \
+	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --report $(SPEED_BUILD)/reports/spares.rpt --picture $(SPEED_BUILD)/reports/spares.png
+
+# Change report of the speed grade against release 2.1
+speed-report:
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 metal-report CHANGE_BASE_BUILD=$(SPEED_BASE_BUILD) CHANGE_BUILD=$(SPEED_BUILD)
 
 # Fold of release 1.6's patches into this checkout's sources: the netlist of the eight-macro RTL
 # against release 1.6's RTL, which is release 1.4's with the patches applied

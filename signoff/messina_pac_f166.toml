@@ -1,12 +1,14 @@
 # The speed grade messina_pac_f166: the eight-macro block with clk_core at 166.4 MHz, in
-# release 1.5's outline, pins and pin order
+# the eight-macro block's outline, pins and pin order, as a change in metal alone on release
+# 2.1's layout (make signoff-speed-grade)
 include = "signoff/messina_pac_f166.limits.toml"
 design = "design_f166.json"
 
-# The build folder; a trial layout elsewhere is judged with -D build=FOLDER
+# The build folder of the change, and the folder of release 2.1's final layout, which make
+# speed-base builds from release 2.1's own commit; a layout elsewhere is judged with -D build=FOLDER
 [vars]
-build = "build/messina_pac_f166"
-release = "build/releases/release_1_4/source/build/messina_pac/final"
+build = "build/speed/messina_pac_f166"
+release = "build/releases/release_2_1/source/build/messina_pac_f166/final"
 
 [files]
 synth = "$build/synth/synth.v"
@@ -134,12 +136,29 @@ reason = "at SAMPLE_W = 3 the requantizer rounds with (v + 4) >> 3, which never 
 [power]
 workload = "test=workload,period_ns=6.0096"
 
-# The speed grade is a drop-in for release 1.5: the chip around the block is built to its
-# ports, pin shapes, pin order and outline and to the power grid's top layers, which release
-# 1.5 kept from release 1.4. Release 1.4's final layout is the start, rebuilt from its own
-# commit by make metal-base.
+# The speed grade is a drop-in for the eight-macro block: the chip around the block is built
+# to its ports, pin shapes, pin order and outline and to the power grid's top layers, which
+# release 2.1's layout kept from release 1.4's (frozen passed in run r37). The change in metal
+# alone keeps release 2.1's base layers as well.
 [frozen]
 start = "$release/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the speed grade takes release 1.5's place in the chip, whose ports, pin shapes, pin order, outline and power grid's top layers are release 1.4's"
+reason = "the speed grade is a change in metal alone on release 2.1's layout, whose base layers are kept and whose ports, pin shapes, pin order, outline and power grid's top layers are release 1.4's, which the chip is built to"
+
+# Goals of a change in metal alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
