@@ -73,7 +73,11 @@ if {$step eq "change"} {
   foreach name $nets {
     set net [get_nets $name]
     lappend points $net
-    # Flops clocked from a touched leaf
+    # Flops clocked from a touched leaf. A spare group's tie net (spare_gNN_low_K, after the
+    # spare plan's prefix) is none, although free spare flops have their clock pins on it.
+    if {[regexp {^spare_g[0-9]+_(low|high)_[0-9]+$} $name]} {
+      continue
+    }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       if {[get_property $pin lib_pin_name] eq "CLK"} {
         foreach data [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
