@@ -44,7 +44,8 @@ include tools/tools.mk
         power-with-glitches power-with-glitches-probe \
         floorplan-check floorplan-probe macro-paths bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
-        ci-bench bench-standin ci-derivative ci-speed-grade ci-release-1-4 signoff-eight signoff-derivative signoff-speed-grade power-compare resets-standin resets-standin-probe fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe
+        ci-bench bench-standin ci-derivative ci-speed-grade ci-release-1-4 signoff-eight signoff-derivative signoff-speed-grade power-compare resets-standin resets-standin-probe fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe \
+        speed-base speed-archive speed-change speed-report speed-figures
 
 all: finish
 
@@ -414,17 +415,21 @@ signoff-derivative:
 # sign-off and own checks, the change report, and the floorplan check on release 2.1's layout
 signoff-speed-grade: speed-change
 	status=0; \
-	$(SPEED_MAKE) -k signoff-layout event-time-wrap macro-paths power-compare || status=1; \
+	$(SPEED_MAKE) -k signoff-layout event-time-wrap macro-paths power-compare COMPARE_BASE=$(METAL_BUILD) || status=1; \
 	$(MAKE) --no-print-directory speed-report || status=1; \
 	MAKEFLAGS= $(MAKE) -C $(SPEED_BASE_DIR)/source BLOCK=$(DESIGN)_f166 floorplan-check THREADS=$(RELEASE_2_1_THREADS) || status=1; \
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 resets-standin RESETS_DIR=$(SPEED_BUILD)/signoff/bench || status=1; \
 	exit $$status
 
-# Power by group and by rate beside release 1.6's, and the energy per accepted sample
+# Power by group and by rate beside release 1.6's, and the energy per accepted sample.
+# COMPARE_BASE is release 1.6's build folder, which a make call with its own BUILD must pass.
+COMPARE_BASE ?= $(METAL_BUILD)
+
 power-compare:
+	@test -n "$(COMPARE_BASE)" || { echo "POWER-COMPARE FAIL: no build folder of release 1.6 (COMPARE_BASE)"; exit 1; }
 	python3 scripts/power_compare.py \
-	  --base "Release 1.6" $(METAL_BUILD)/signoff/power/instances.tsv $(METAL_BUILD)/final/final.v \
-	  $(METAL_BUILD)/reports/power_final.rpt $(METAL_BUILD)/workload/ports.vcd \
+	  --base "Release 1.6" $(COMPARE_BASE)/signoff/power/instances.tsv $(COMPARE_BASE)/final/final.v \
+	  $(COMPARE_BASE)/reports/power_final.rpt $(COMPARE_BASE)/workload/ports.vcd \
 	  --new "$(BLOCK)" $(BUILD)/signoff/power/instances.tsv $(BUILD)/final/final.v \
 	  $(BUILD)/reports/power_final.rpt $(WORKLOAD_VCD) > $(BUILD)/reports/power_compare.rst
 	cat $(BUILD)/reports/power_compare.rst
@@ -801,6 +806,16 @@ speed-change: speed-base
 	$(SPARE_REPORT) --def $(SPEED_BUILD)/final/final.def --used $(SPEED_BUILD)/reports/metal_change.rpt \
 	  --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --report $(SPEED_BUILD)/reports/spares.rpt --picture $(SPEED_BUILD)/reports/spares.png
+
+# Document figures of the speed grade's change. Their outputs are committed.
+speed-figures:
+	cp $(SPEED_BUILD)/final/final.png doc/images/layout_f166.png
+	cp $(SPEED_BUILD)/reports/spares.png doc/images/spares_f166.png
+	cp $(SPEED_BUILD)/reports/metal_change.png doc/images/metal_change_f166.png
+	python3 scripts/placement_picture.py $(SPEED_BUILD)/final/final.def doc/images/placement_f166.png
+	python3 scripts/pin_table.py $(SPEED_BUILD)/handoff/$(DESIGN).lef doc/pin_table_f166.rst
+	python3 scripts/port_requirements.py $(SPEED_BUILD)/handoff/$(DESIGN)_slow.lib $(SPEED_BUILD)/handoff/$(DESIGN)_fast.lib \
+	  doc/port_requirements_f166.rst
 
 # Change report of the speed grade against release 2.1
 speed-report:
