@@ -6,8 +6,33 @@ the chip carries one copy. This page gives what the chip needs to place,
 connect, time and test it. The ports and registers are specified in the page
 *Messina-PAC interface*, and the design in *Messina-PAC design specification*.
 
-Changes in release 1.5
-----------------------
+Changes by release
+------------------
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is a change in metal alone on release 1.4, which holds release 1.5's
+change and one more. The sequencer now sees the FIFO's synchronized ``rst_adc_n``
+level one ``clk_core`` cycle later, from a flop beside the accept, so that an
+input loss never falls in the cycle of an accept. A window whose last beat was
+accepted and counted in ``ACCEPTED`` before ``rst_adc_n`` took effect now
+completes with its event, where release 1.5 could count that beat and still
+abandon the window. The ports, registers and ``ID`` (revision 0x03) are release
+1.5's, so software cannot tell the two releases apart. Every cell, filler and
+pin shape, the outline, the ports and the power grid's top layers are release
+1.4's. The change rewires 12 spare cells on Metal1 to Metal5. The chip team must
+take these from release 1.6:
+
+- the GDS, the netlist, the SPEF and Liberty views and the abstract, since
+  wires changed and a second spare flop joined the functional netlist,
+- new scan patterns, because spare flop ``spare_g05_sdfrbpq_1_0`` now holds
+  the level and sits in chain 3 after ``u_seq.lane_tag[10]``. Chain 3 holds
+  871 flops and the others 869 or 870, 6,955 in all, so a shift needs 871
+  cycles.
+
+Release 1.5
+~~~~~~~~~~~
 
 Release 1.5 is a change in metal alone on release 1.4. It adds ``STATUS`` bit 5,
 ``EVENT_NEW``, and raises ``ID``'s revision field to 0x03 (interface page,
@@ -26,6 +51,8 @@ chip team must take these from release 1.5:
 
 Software can tell release 1.5 from release 1.4 by ``ID``'s revision field.
 
+Release 1.4
+~~~~~~~~~~~
 
 Release 1.4 is a new layout of release 1.3's design, with spare cells for
 changes in metal alone. The function, the registers, the ports, the pin shapes
@@ -51,6 +78,9 @@ cells" gives the plan and how a change uses them.
    :width: 600
    :alt: Spare cell groups over the layout, with the macro strip along the south edge
 
+Release 1.3
+~~~~~~~~~~~
+
 Release 1.3 added the read-only register ``EVENT_TIME`` at word address 0x00C
 and raised ``ID``'s revision field to 0x02 (interface page, sections "Event
 time" and "Registers"), as a change on release 1.2's routed layout.
@@ -58,10 +88,11 @@ time" and "Registers"), as a change on release 1.2's routed layout.
 The derivative messina_pac_w32
 ------------------------------
 
-Release 2.0 holds two blocks. The eight-macro block is release 1.5, unchanged.
+Release 2.0 added the derivative beside release 1.5, and release 2.2 holds it
+beside release 1.6 of the eight-macro block.
 The derivative ``messina_pac_w32`` keeps each bank's sums in one two-port
 256x32 macro instead of a pair of 256x16 macros, and has four macros instead of
-eight. Its ports, registers, ``ID`` and function are release 1.5's, and its cell
+eight. Its ports, registers, ``ID`` and function are release 1.6's, and its cell
 in the hand-off views is also named ``messina_pac``, so that the chip can take
 either block in the same place of its netlist. The chip carries one of them.
 Note that the derivative departs from the customer's specification, which names
@@ -84,7 +115,7 @@ The derivative's port requirements, from its Liberty views, are:
 
 .. include:: port_requirements_w32.rst
 
-The derivative's clock insertion delay (run r32, ``make clock-report``) is:
+The derivative's clock insertion delay (run r40, ``make clock-report``) is:
 
 .. list-table::
    :header-rows: 1
@@ -93,24 +124,24 @@ The derivative's clock insertion delay (run r32, ``make clock-report``) is:
      - Slow: insertion, spread (ns)
      - Fast: insertion, spread (ns)
    * - ``clk_core`` flops
-     - 2.047 to 2.217, 0.170
-     - 0.805 to 0.886, 0.081
+     - 1.770 to 1.922, 0.152
+     - 0.691 to 0.756, 0.065
    * - ``clk_core`` SRAM clock pins
-     - 1.976 to 1.993, 0.139 to 0.157 before the flops' mean
-     - 0.761 to 0.792, 0.053 to 0.084 before the flops' mean
+     - 1.602 to 1.645, 0.190 to 0.233 before the flops' mean
+     - 0.622 to 0.644, 0.079 to 0.101 before the flops' mean
    * - ``clk_adc``
-     - 1.487 to 1.525, 0.038
-     - 0.586 to 0.622, 0.035
+     - 1.331 to 1.401, 0.071
+     - 0.530 to 0.567, 0.037
    * - ``clk_reg``
-     - 0.767 to 0.780, 0.013
-     - 0.310 to 0.323, 0.013
+     - 0.817 to 0.824, 0.007
+     - 0.329 to 0.336, 0.007
 
-Its static IR drop is 2.47 mV on ``VDD`` and 2.01 mV on ``VSS`` (0.21% of the
-supply) at 53.41 mW, and about 62.0 mW with the glitch estimate (run r32), so
-the chip's grid up to the pins has 2.79% left. ``make BLOCK=messina_pac_w32
+Its static IR drop is 2.28 mV on ``VDD`` and 1.86 mV on ``VSS`` (0.19% of the
+supply) at 53.41 mW, and about 61.4 mW with the glitch estimate (run r40), so
+the chip's grid up to the pins has 2.81% left. ``make BLOCK=messina_pac_w32
 views`` writes its views to ``build/messina_pac_w32/handoff`` under the same
 file names as the eight-macro block's, and the view check found its Liberty
-within 3.3 ps of the flat timing at the same seven points.
+within 2.4 ps of the flat timing at the same seven points (run r40).
 
 The speed grade messina_pac_f166
 --------------------------------
@@ -118,17 +149,21 @@ The speed grade messina_pac_f166
 Release 2.1 adds the speed grade ``messina_pac_f166``, the eight-macro block with
 ``clk_core`` at 166.4 MHz (6.0096 ns), so that the chip can derive the core
 clock from its 499.2 MHz clock divided by three. Its outline, pins, pin order,
-supply straps on TopMetal1 and the 718 reserved Metal5 tracks are release
-1.5's, and the sign-off checks them against release 1.4's layout (``frozen``),
-so the chip can take either grade in the same place. Its ports, registers,
-``ID`` and function are release 1.5's, and its cell is also named
-``messina_pac``. ``clk_adc`` and ``clk_reg`` keep their periods, and
+supply straps on TopMetal1 and the 718 reserved Metal5 tracks are the
+eight-macro block's, which release 2.1's sign-off checked against release 1.4's
+layout (``frozen``), so the chip can take either grade in the same place. Its
+ports, registers, ``ID`` and function are release 1.6's, and its cell is also
+named ``messina_pac``. ``clk_adc`` and ``clk_reg`` keep their periods, and
 ``clk_core`` stays asynchronous to both.
 
-The layout is new, so the chip team must take the Liberty views, SPEF, netlist,
-GDS, abstract and scan patterns from the grade's own hand-off (``make
-BLOCK=messina_pac_f166 views`` writes them to ``build/messina_pac_f166/handoff``).
-The pin table is the eight-macro block's. The Liberty views time ``clk_core``
+Release 2.2's speed grade is release 2.1's layout with the mend of release 1.6
+as a change in metal alone: one spare flop, ``spare_g05_sdfrbpq_1_0``, in chain
+3 after ``u_seq.lane_tag[7]`` (chain 3 holds 871 flops, 6,955 in all), and new
+masks for Metal1 to Metal5 and Via1 to Via4. The chip team must take the
+Liberty views, SPEF, netlist, GDS, abstract and scan patterns from the grade's
+own hand-off (``make speed-change`` writes them to
+``build/speed/messina_pac_f166/handoff``). The pin table is the eight-macro
+block's. The Liberty views time ``clk_core``
 at 6.0096 ns, and the grade's port requirements are:
 
 .. include:: port_requirements_f166.rst
@@ -136,8 +171,8 @@ at 6.0096 ns, and the grade's port requirements are:
 The event outputs keep their 3.7 ns budget after the ``clk_core`` edge, which
 leaves the block 2.09 ns from flop to pin at the new period. The tree leads the
 SRAM clock pins by about 0.30 ns and ``u_code``'s flops by about 0.20 ns, so the
-``clk_core`` spread is wider than in release 1.5. Its clock insertion delay
-(run r37, ``make clock-report``) is:
+``clk_core`` spread is wider than in the eight-macro block. Its clock insertion
+delay (run r40, ``make clock-report``) is:
 
 .. list-table::
    :header-rows: 1
@@ -150,16 +185,16 @@ SRAM clock pins by about 0.30 ns and ``u_code``'s flops by about 0.20 ns, so the
      - 0.640 to 0.757, 0.117
    * - ``clk_core`` SRAM clock pins
      - 1.513 to 1.553, 0.298 to 0.338 before the flops' mean
-     - 0.583 to 0.602, 0.126 to 0.145 before the flops' mean
+     - 0.583 to 0.602, 0.127 to 0.145 before the flops' mean
    * - ``clk_adc``
-     - 1.223 to 1.344, 0.121
+     - 1.223 to 1.344, 0.122
      - 0.469 to 0.520, 0.051
    * - ``clk_reg``
      - 0.834 to 0.854, 0.020
      - 0.337 to 0.343, 0.006
 
 Its static IR drop is 2.21 mV on ``VDD`` and 2.05 mV on ``VSS`` (0.18% of the
-supply) at 56.54 mW, and about 64.5 mW with the glitch estimate (run r37), so
+supply) at 56.55 mW, and about 64.5 mW with the glitch estimate (run r40), so
 the chip's grid up to the pins has 2.82% left. The
 view check found its Liberty within tolerance of the flat timing at the same
 seven points.
@@ -446,8 +481,9 @@ held low in functional mode.
 Each chain starts and ends on a ``clk_core`` flop. Six chains take in a
 segment of ``clk_adc`` or ``clk_reg`` flops, entered and left from ``clk_core``
 through a lockup latch each way, so twelve latches in all (run r25). The
-chains hold 869 or 870 flops each. The spare flop that release 1.5 uses is in
-chain 3, and the other 177 spare flops are in none of them. The section "Test clocks" above gives how
+chains hold 869 or 870 flops each in release 1.4. The two spare flops that
+release 1.6 uses are in chain 3, which then holds 871, and the other 176 spare
+flops are in none of them. The section "Test clocks" above gives how
 shift and capture are to be clocked. A simulation of the final netlist shifts
 patterns through all eight chains (``make scan-sim``).
 

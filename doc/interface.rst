@@ -5,17 +5,17 @@ This page specifies what is seen at the ports and registers of ``messina_pac``. 
 testbench can be written from it alone. Widths that depend on the requantized sample
 width are given for the parameter ``SAMPLE_W`` (3 to 5), which the ID register reports.
 
-The page holds for the blocks of release 2.0: the eight-macro block and the
+The page holds for the blocks of release 2.2: the eight-macro block (release 1.6) and the
 derivative ``messina_pac_w32``, which keeps each bank's sums in one 256x32 macro
 instead of a pair of 256x16 macros. The derivative has the same ports, register map,
 reset values, latency and throughput, and reads the same ``ID``, so software and the
 testbench see no difference. Its outline, the positions of its pins and its hand-off
 views differ (integration notes, section "The derivative messina_pac_w32").
 
-It also holds for the speed grade ``messina_pac_f166`` of release 2.1, the eight-macro
-block with ``clk_core`` at 166.4 MHz (6.0096 ns) in release 1.5's outline and pins. Its
+It also holds for the speed grade ``messina_pac_f166``, the eight-macro block with
+``clk_core`` at 166.4 MHz (6.0096 ns) in the eight-macro block's outline and pins. Its
 ports, registers, reset values, ``ID`` and every latency counted in ``clk_core`` cycles
-are release 1.5's. What the page counts in ``clk_core`` cycles therefore takes 16% less
+are release 1.6's. What the page counts in ``clk_core`` cycles therefore takes 16% less
 time. For example, a CIR read that meets the accumulation waits at most 12 cycles,
 72 ns instead of 86 ns. Throughput stays 499.2 Msps, because chain A sets it, and the
 core idles on about a quarter of its cycles instead of 11%.
@@ -386,8 +386,9 @@ read-only fields are ignored.
      - RO
      - 0x50AC, 0x03, ``SAMPLE_W``
      - Block code, revision, requantized sample width. Revision 0x03 is
-       release 1.5, a change in metal alone that adds ``EVENT_NEW``. Release
-       1.4 reads 0x02. The derivative ``messina_pac_w32`` also reads 0x03.
+       release 1.5 or 1.6, the changes in metal alone that add ``EVENT_NEW``.
+       Release 1.4 reads 0x02. The derivative ``messina_pac_w32`` and the speed
+       grade also read 0x03.
    * - 0x001
      - ``CTRL``
      - 0

@@ -2,11 +2,12 @@ Release history
 ===============
 
 Messina-PAC, the preamble acquisition correlator of the radio chip, has had
-seven releases before release 2.1, each one a commit of this repository that
+eight releases before release 2.2, each one a commit of this repository that
 a fresh clone built and signed off with ``make signoff`` under the lock of its
 day. Releases 1.0 to 1.5 are of the
-eight-macro block ``messina_pac``, and release 2.0 adds the derivative
-``messina_pac_w32`` with four 256x32 macros.
+eight-macro block ``messina_pac``, release 2.0 adds the derivative
+``messina_pac_w32`` with four 256x32 macros, and release 2.1 the speed grade
+``messina_pac_f166``. Release 2.2 holds release 1.6 of the eight-macro block.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +17,11 @@ eight-macro block ``messina_pac``, and release 2.0 adds the derivative
      - Commit
      - Runs
      - What it did
+   * - 2.1
+     - f6a2d17
+     - r37, r38
+     - Release 1.5 and the derivative rebuilt, and the first layout of the
+       speed grade at 166.4 MHz
    * - 2.0
      - d82da5e
      - r32, r33
@@ -48,6 +54,32 @@ eight-macro block ``messina_pac``, and release 2.0 adds the derivative
 
 An earlier release is rebuilt from its commit with ``git checkout COMMIT`` and
 ``make signoff`` on a clean build folder.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit f6a2d17, which holds the ``runs/signoff.csv`` that its
+candidate run r37 wrote (``make signoff SIGNOFF_ARGS=--record`` on a fresh clone
+of commit 59dc682, 121 minutes). Run r38, ``--release`` on a fresh clone of
+f6a2d17, rebuilt the same three final DEFs in 56 minutes.
+
+- Release 1.5: rebuilt to run r29's final DEF (``e8739d691e086fb7...``), SIGNOFF
+  PASS (30 passed in r37, 31 in r38).
+- Derivative: rebuilt to run r32's final DEF (``1e11cfe4e8a4a0dd...``), SIGNOFF
+  PASS (29 and 30 passed). ``make fold-proof``: equivalent.
+- Speed grade ``messina_pac_f166``: its first layout, at 6.0096 ns in release
+  1.5's outline, pins and pin order (final DEF ``794b971fee4ceb1c...``), with
+  setup +0.149 ns at slow, hold +0.119 ns at fast, 56.54 mW and 64.52 mW with
+  the glitch estimate. SIGNOFF OPEN with 26 passed in r37; the testbench's
+  resets runs, coverage, mutants and gate-level simulation stayed open on the
+  rows of ``signoff/pending`` (*Design review*, finding V7), and r38's release
+  mode counted them as failures.
+
+A fresh clone of f6a2d17 or of release 2.0's d82da5e now fails the lock check
+against the current lock, whose testbench holds the sweep of ``rst_adc_n``
+across a window's last beat, and d82da5e also lacks the speed grade's limits.
+The current commit still builds release 2.1's speed grade from f6a2d17 (``make
+speed-base``) as the base of its change in metal alone.
 
 Release 2.0
 -----------

@@ -1666,21 +1666,24 @@ A change in metal alone starts from the released final database and a change
 file, a short Tcl script that maps the RTL change onto spares by hand. The
 checkout's sources, flow and make build the released layout, and the change's
 RTL, bench, model and four-state check are a patch in ``eco/`` that make
-applies to a copy of the released commit's own sources. Release 1.5 is such a
-change on release 1.4, and ``make signoff`` at its commit runs these steps:
+applies to a copy of the released commit's own sources. Releases 1.5 and 1.6
+are such changes on release 1.4, and ``make signoff`` runs these steps for
+release 1.6:
 
 1. Base. ``make metal-base`` builds release 1.4's final layout and views in
    ``build/messina_pac`` and stops unless the final DEF has release 1.4's
    SHA-256.
 2. Sources. ``make metal-source`` extracts ``rtl/``, ``tb/``, ``model/`` and
    ``tests/`` of release 1.4's commit into ``build/metal/source``, applies
-   ``eco/release_1_5.patch`` and writes a ``design.json`` that names the
-   copies. It fails if the checkout does not hold that commit.
+   ``eco/release_1_5.patch`` and then ``eco/release_1_6.patch``, and writes a
+   ``design.json`` that names the copies. It fails if the checkout does not
+   hold that commit.
 3. Synthesis of the patched RTL, whose netlist the equivalence check compares
    with the changed layout.
 4. Change. ``flow/metal_change.tcl`` opens release 1.4's final database and
-   sources ``eco/release_1_5.tcl``, the change file. The finish stage and the
-   views follow in ``build/metal/messina_pac``.
+   sources ``eco/release_1_6.tcl``, the change file, which sources release
+   1.5's ``eco/release_1_5.tcl`` first. The finish stage and the views follow
+   in ``build/metal/messina_pac``.
 5. Sign-off of the changed layout with every group, the patched bench and
    model, and the project's own checks, followed by the spare report with the
    change's list of used spares and the change report.
@@ -1810,6 +1813,31 @@ corner. After the change 2,748 spares are left, 177 of them flops, and 86 of the
    :width: 600
    :alt: Release 1.5's spares and new wires over release 1.4's layout
 
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is release 1.5's change and one more, in metal alone on release
+1.4. The sequencer's edge detector (``u_seq.adc_reset_prev``) and its
+input-loss gate read the FIFO's synchronized ``rst_adc_n`` level, which also
+feeds the pop. ``eco/release_1_6.tcl`` sources release 1.5's change file, takes
+the scan flop ``spare_g05_sdfrbpq_1_0`` 54.7 µm from the edge detector, puts the
+level on its D, and moves the edge detector's D and the gate's input to its
+output ``u_fifo.adc_ready_held``, the register that ``rtl/sample_fifo.sv`` adds
+(section "Resets"). ``spare_flop`` puts its clock on the ungated leaf
+``clknet_leaf_153_clk_core`` 25.1 µm away, its reset on the core's reset tree,
+and the flop into chain 3 after ``u_seq.lane_tag[10]``. ``eco/release_1_6.patch``
+carries the RTL change and the testbench's sweep of ``rst_adc_n`` across a
+window's last beat onto release 1.5's sources.
+
+Run r40 gave these figures (``make metal-report``). No cell was added, removed,
+resized or moved, and no filler changed. The two changes use 12 spares and
+touch 38 nets, and the router moved 8 more. Against release 1.4 they add
+3,808.4 µm of wire and remove 1,324.0 µm. Of the 212 endpoints of paths through
+the touched nets, the mend's own have at least 0.152 ns of hold at the fast
+corner (the edge detector's D 0.213 ns, the new flop's D 0.398 ns), and none
+of the 212 has less than +1.083 ns of setup at slow. After the change 2,747
+spares are left.
+
 Release 1.3 was the last change made with the flow that adds cells. Its patch
 added ``EVENT_TIME`` on release 1.2 (commit d140939, final DEF
 ``f2429fe339c1f68a...``), and run r23 gave these figures. The patch held 101 registers (98 flops and 3 clock gates)
@@ -1838,7 +1866,7 @@ macros (``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 µm) in place of
 the eight 256x16. Each bank keeps a lag's I sum in the low half of a word and
 its Q sum in the high half, so it still reads one lag and writes one lag in
 every accept. Its function, ports, registers, ``ID``, latency and throughput
-are release 1.5's, and the one testbench serves both blocks. It is a level of
+are release 1.6's, and the one testbench serves both blocks. It is a level of
 its own, with its own limits (``signoff/messina_pac_w32.limits.toml``: power
 at most 54.5 mW and die area at most 2,235,000 µm², the rest as for the
 eight-macro block), outline, layout and hand-off views.
@@ -1884,11 +1912,12 @@ window swap) is the eight-macro block's logic. The macro's data pins keep I
 (bits 15 to 0) in its west half and Q in its east half, with the address,
 clocks and enables between them.
 
-Release 1.5's patch is folded into ``rtl/``, ``tb/``, ``model/`` and the own
+Release 1.6's patches are folded into ``rtl/``, ``tb/``, ``model/`` and the own
 tests, because the derivative is a new layout. ``make fold-proof`` proves the
-netlist of the eight-macro RTL equal to release 1.5's RTL, which is release
-1.4's with ``eco/release_1_5.patch`` applied. Release 1.5's own build still
-takes release 1.4's sources from commit 1908db9 with the patch.
+netlist of the eight-macro RTL equal to release 1.6's RTL, which is release
+1.4's with ``eco/release_1_5.patch`` and ``eco/release_1_6.patch`` applied.
+Release 1.6's own build still takes release 1.4's sources from commit 1908db9
+with the patches.
 
 Floorplan
 ~~~~~~~~~
@@ -1993,8 +2022,8 @@ inside the outline and are not counted in the starting utilization.
 Results
 ~~~~~~~
 
-Run r32 signed off the derivative with every own check passing. Its figures
-beside release 1.5's (run r29) are:
+Run r40 signed off release 2.2's new layout of the derivative with every own
+check passing. Its figures beside release 1.6's, from the same run, are:
 
 .. list-table::
    :header-rows: 1
@@ -2004,42 +2033,43 @@ beside release 1.5's (run r29) are:
      - Eight-macro block
      - Derivative
    * - Workload power, typical corner
-     - 53.05 mW
+     - 53.06 mW
      - 53.41 mW
    * - SRAM macros' power
      - 4.77 mW
      - 4.51 mW
    * - Power with the glitch estimate
      - 61.08 mW
-     - 62.00 mW
+     - 61.37 mW
    * - Setup slack at slow, hold slack at fast
      - +1.133 ns, +0.133 ns
-     - +0.938 ns, +0.109 ns
+     - +1.002 ns, +0.140 ns
    * - Read data out of the macros at slow
-     - +1.277 ns
-     - +1.024 ns
+     - +1.277 ns (run r32)
+     - +1.055 ns
    * - Macro inputs, hold at fast
-     - +0.142 ns
-     - +0.150 ns
+     - +0.142 ns (run r32)
+     - +0.140 ns
    * - SRAM clock lead at slow
-     - 0.148 to 0.251 ns
-     - 0.139 to 0.157 ns
+     - 0.148 to 0.251 ns (run r32)
+     - 0.190 to 0.233 ns
    * - Die area
      - 2,326,171 µm²
      - 2,196,984 µm²
    * - Utilization at the floorplan, final
      - 52.39%, 58.09%
-     - 51.97%, 58.20%
+     - 52.02%, 58.40%
    * - Static IR drop
      - 0.18%
-     - 0.21%
+     - 0.19%
 
 The macros' power fell by 0.26 mW, less than the 0.4 mW that the energies per
-access promise, and the clock tree took 0.51 mW more, so the workload's power
-rose by 0.36 mW but stays within the derivative's 54.5 mW. The read path lost
-0.25 ns to the 256x32's longer clock to output, and the 0.15 ns clock lead was
-kept, because the path still has over 1 ns at the slow corner. The two macro
-figures come from the hand-off views (``make macro-paths``).
+access promise, and the rest of the block took 0.61 mW more, so the workload's
+power rose by 0.35 mW but stays within the derivative's 54.5 mW. The read path
+lost 0.22 ns to the 256x32's longer clock to output, and the flow's clock lead
+was kept, because the path still has over 1 ns at the slow corner. The macro
+figures come from the hand-off views (``make macro-paths``); the eight-macro
+block's were last measured so in run r32.
 
 The speed grade messina_pac_f166
 --------------------------------
@@ -2049,7 +2079,9 @@ The speed grade ``messina_pac_f166`` is the eight-macro block with clk_core at
 chip needs no separate 140 MHz source. It is a level of its own with its own
 limits (``signoff/messina_pac_f166.limits.toml``), design file
 (``design_f166.json``), flow settings (``flow/messina_pac_f166.tcl``) and build
-folder (``build/messina_pac_f166``).
+folder (``build/messina_pac_f166``). Its released layout is release 2.1's with a
+change in metal alone, built in ``build/speed/messina_pac_f166`` (section "The
+input loss in metal alone" below).
 
 What does not change: the RTL (the folded sources with ``acc_memory`` of
 ``rtl/memory_2x16/``), function, ports, registers, ``ID`` 0x50AC0303, latency
@@ -2063,7 +2095,8 @@ testbench judges all three blocks; it takes the core period from
 ``+period_ns``, which every run of the speed grade's design file passes.
 
 What changes: clk_core's period, every bound that counts one core period, and
-the layout, which is new, from the folded sources, at the new period.
+the layout, which release 2.1 laid out anew from the folded sources at the new
+period.
 
 Constraints
 ~~~~~~~~~~~
@@ -2222,8 +2255,8 @@ sign-off's extraction or with the Liberty views, which hold only the port paths.
 Power
 ~~~~~
 
-The speed grade draws 56.54 mW at sign-off (run r37), 3.48 mW more than release
-1.5, and 64.52 mW with the glitch estimate, within the goal of 65.35 mW. ``make
+The speed grade draws 56.55 mW at sign-off (run r40), 3.49 mW more than release
+1.6, and 64.53 mW with the glitch estimate, within the goal of 65.35 mW. ``make
 power-compare`` sums the sign-off's power of each instance by group and by what
 sets its rate:
 
@@ -2232,7 +2265,7 @@ sets its rate:
    :widths: 46 18 18 18
 
    * - Share
-     - Release 1.5
+     - Release 1.6
      - Speed grade
      - Change
    * - clk_core tree above the gates
@@ -2244,12 +2277,12 @@ sets its rate:
      - 1.62 mW
      - +0.27 mW
    * - Ungated clk_core flops
-     - 2.81 mW
-     - 3.36 mW
+     - 2.82 mW
+     - 3.37 mW
      - +0.55 mW
    * - Clocked in every core cycle
-     - 9.16 mW
-     - 10.62 mW
+     - 9.17 mW
+     - 10.63 mW
      - +1.46 mW
    * - Follows the accepts
      - 43.89 mW
@@ -2257,26 +2290,65 @@ sets its rate:
      - +2.02 mW
 
 The share clocked in every cycle rose by 16%, a little under the clock's 19%,
-because the tree above the gates is smaller than release 1.5's. The share that
+because the tree above the gates is smaller than the eight-macro block's. The share that
 follows the accepts rose by 4.6%, because the same 16,666 beats of the workload
 run take 140.76 µs instead of 146.58 µs, so the same energy is spread over less
 time. The combinational logic took 1.49 mW more, 1.0 mW of it beyond that
 ratio, from the cells that repair sized up at the shorter period. Per accepted
-sample the speed grade takes 119.4 pJ against release 1.5's 116.7 pJ, and with
+sample the speed grade takes 119.4 pJ against release 1.6's 116.7 pJ, and with
 glitches about 136 pJ against 134 pJ.
+
+The input loss in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2's mend of the input loss (section "Resets") needs one more flop. A
+new layout of the mended sources met timing (setup +0.227 ns, hold +0.134 ns)
+but drew 57.13 mW, and 65.41 mW with the glitch estimate, over the goal of
+65.35 mW (run r39). Its 0.59 mW more than release 2.1 lies within the spread
+between layouts of one design, and release 2.1's layout met every figure, so the
+mend goes onto release 2.1's routed database as a change in metal alone, with
+the flow and commands of the section "Changes in metal alone":
+
+1. ``make speed-base`` builds release 2.1's speed grade and its views in a copy
+   of its commit f6a2d17 and stops unless the final DEF has release 2.1's
+   SHA-256 (``794b971fee4ceb1c...``).
+2. The change's sources are the checkout's, which are release 2.1's with the
+   mend, so no patch is needed. Synthesis of them gives the netlist that the
+   equivalence check compares with the changed layout.
+3. ``make speed-change`` opens release 2.1's final database and sources
+   ``eco/speed_grade_2_2.tcl``. It takes the scan flop
+   ``spare_g05_sdfrbpq_1_0`` 65.0 µm from the sequencer's edge detector, puts
+   the synchronized level on its D, and moves the edge detector's D and the
+   input-loss gate ``_38175_`` to its output ``u_fifo.adc_ready_held``.
+   ``spare_flop`` puts its clock on the ungated leaf ``clknet_leaf_182_clk_core``
+   10.0 µm away and the flop into chain 3 after ``u_seq.lane_tag[7]``. The
+   finish stage and the views follow in ``build/speed/messina_pac_f166``.
+4. ``make signoff-speed-grade`` signs the change off with every group and the
+   project's own checks, reports the change against release 2.1 (``make
+   speed-report``) and runs the floorplan check on release 2.1's layout.
+
+The sign-off's ``[frozen]`` table keeps release 2.1's base layers, ports, pins,
+pin order, outline and the power grid's top layers. Release 2.1's layout kept
+release 1.4's ports, pins, pin order, outline and top layers (run r37), so the
+speed grade still fits the eight-macro block's place in the chip. The goals
+allow no cell added, removed, resized or moved. The change reroutes 8 nets.
+Of the 86 endpoints of paths through them, none lost more than 0.067 ns of
+setup at the slow corner against release 2.1, and the sequencer's phase flops
+are the worst at +1.108 ns. At the fast corner the worst hold among them is
++0.161 ns, and the edge detector's D went from +0.273 to +0.224 ns (run r39).
 
 Results
 ~~~~~~~
 
-Run r37 built the three blocks of release 2.1 from one commit and signed them
-off. The speed grade's figures beside release 1.5's are:
+Run r40 built the three blocks of release 2.2 from one commit and signed them
+off. The speed grade's figures beside release 1.6's are:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.5
+     - Release 1.6
      - Speed grade
    * - clk_core
      - 7.142 ns
@@ -2291,8 +2363,8 @@ off. The speed grade's figures beside release 1.5's are:
      - 0.069 ns
      - 0.075 ns
    * - Workload power, with glitches
-     - 53.05 mW, 61.08 mW
-     - 56.54 mW, 64.52 mW
+     - 53.06 mW, 61.08 mW
+     - 56.55 mW, 64.53 mW
    * - Energy per accepted sample
      - 116.7 pJ
      - 119.4 pJ
@@ -2303,8 +2375,8 @@ off. The speed grade's figures beside release 1.5's are:
      - 0.18%
      - 0.18%
    * - Cells placed, spares
-     - 49,083, 89 groups
-     - 49,061, 89 groups, 96.4 µm reach
+     - 49,083, 89 groups, 12 used
+     - 49,061, 89 groups, 96.4 µm reach, 1 used
    * - DRC, LVS, yield rules
      - 0, clean, 0
      - 0, clean, 0

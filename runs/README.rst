@@ -431,10 +431,35 @@ the workload run at the typical corner.
      - 0
      - 879,723 (speed grade)
      - 56.54 (64.52 with glitches)
+   * - `r39 <r39_input_loss.rst>`_
+     - f3bf285 to ce2dba3
+     - input loss at a window's last beat: the windows run failing on the old
+       RTL and passing on the mend; release 1.6 in metal alone, the speed
+       grade's new layout (65.41 mW with glitches) and its change in metal
+       alone on release 2.1, the derivative's new layout
+     - 0.149
+     - 0
+     - 0.119
+     - 0
+     - 
+     - 
+     - 56.55 (speed grade)
+   * - `r40 <r40_release_2_2.rst>`_
+     - ce2dba3
+     - release 2.2 candidate, three blocks with ``--record``: release 1.6 PASS
+       (30), derivative PASS (29), fold proof, speed grade OPEN (26 passed, four
+       pending rows); power-compare stopped on a make variable
+     - 0.149
+     - 0
+     - 0.119
+     - 0
+     - 0
+     - 879,723 (speed grade)
+     - 56.55 (64.53 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 configuration, written by its ``--record`` option (``messina_pac_metal`` for
-release 1.5, ``messina_pac_w32`` for the derivative and ``messina_pac_f166`` for the
+release 1.6, ``messina_pac_w32`` for the derivative and ``messina_pac_f166`` for the
 speed grade).
 
 Run r07 (``r07_mutant_survivors.rst``) changed only the testbench and reached

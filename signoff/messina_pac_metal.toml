@@ -1,4 +1,5 @@
-# Release 1.5: a change in metal alone on release 1.4's final layout (make signoff)
+# Release 1.6: a change in metal alone on release 1.4's final layout, which holds release 1.5's
+# change and one more (make signoff)
 include = "signoff/messina_pac.limits.toml"
 design = "build/metal/source/design.json"
 
@@ -137,7 +138,7 @@ reason = "at SAMPLE_W = 3 the requantizer rounds with (v + 4) >> 3, which never 
 start = "$release/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.5 is a change in metal alone, so release 1.4's base layers, ports, pin shapes, pin order, outline and the grid's top layers are kept"
+reason = "release 1.6 is a change in metal alone, so release 1.4's base layers, ports, pin shapes, pin order, outline and the grid's top layers are kept"
 
 # Goals of a change in metal alone
 [[goal]]
