@@ -45,7 +45,7 @@ include tools/tools.mk
         floorplan-check floorplan-probe macro-paths bench ci ci-steps signoff signoff-layout change-paths sim clean FORCE \
         frozen-start eco-base eco-source eco-synth eco-change eco-layout eco-signoff eco-ci eco-exceptions eco-figures wrap-probe \
         ci-bench bench-standin ci-derivative ci-speed-grade ci-release-1-4 signoff-eight signoff-derivative signoff-speed-grade power-compare resets-standin resets-standin-probe fold-proof fold-equivalence metal-base metal-archive metal-commit metal-change metal-source metal-synth metal-signoff metal-report metal-ci metal-figures metal-change-probe \
-        speed-base speed-archive speed-change speed-report speed-figures
+        speed-base speed-archive speed-change speed-report speed-figures reg-latency reg-latency-probe
 
 all: finish
 
@@ -341,8 +341,35 @@ bench:
 sim:
 	$(SIMULATE)
 
+# Register port latency (interface page, section "Register port"): a monitor beside the
+# testbench's windows and search runs at the level's period fails a request that takes more
+# than 8 clk_reg cycles from the edge that first samples reg_req to the edge that raises
+# reg_ack, a CIR read's wait for memory apart. make reg-latency-probe shows it failing on a
+# bound of 4 cycles.
+REG_LATENCY_DIR := $(BUILD)/reg_latency
+REG_LATENCY_LIMIT := 8
+REG_LATENCY_TESTS := windows search
+
+reg-latency:
+	@mkdir -p $(REG_LATENCY_DIR)
+	@status=0; for test in $(REG_LATENCY_TESTS); do \
+	  $(MAKE) --no-print-directory sim SEED=1 BENCH_FILES="$(BENCH_FILES) tests/reg_latency/reg_latency_mon.sv" \
+	    BENCH_TOP="$(BENCH_TOP) --top reg_latency_mon" \
+	    BENCH_ARGS="+test=$$test +period_ns=$(CLK_CORE_PERIOD) +reg_latency_limit=$(REG_LATENCY_LIMIT)" \
+	    > $(REG_LATENCY_DIR)/$$test.log 2>&1; \
+	  grep -q "^BENCH PASS" $(REG_LATENCY_DIR)/$$test.log || { echo "REG-LATENCY FAIL: the $$test run did not pass ($(REG_LATENCY_DIR)/$$test.log)"; status=1; }; \
+	  grep "^REG-LATENCY" $(REG_LATENCY_DIR)/$$test.log || { echo "REG-LATENCY FAIL: no result in $(REG_LATENCY_DIR)/$$test.log"; status=1; }; \
+	  grep -q "^REG-LATENCY PASS" $(REG_LATENCY_DIR)/$$test.log || status=1; \
+	done; exit $$status
+
+reg-latency-probe:
+	@if $(MAKE) --no-print-directory reg-latency REG_LATENCY_LIMIT=4 REG_LATENCY_TESTS=search REG_LATENCY_DIR=$(PROBE_DIR)/reg_latency; then \
+	  echo "reg-latency-probe: a bound of 4 clk_reg cycles passed"; exit 1; fi
+	@echo "REG-LATENCY-PROBE PASS: a bound of 4 clk_reg cycles fails"
+
 # Continuous integration runs the bench, mutants, coverage and wrap test of both memory
-# organizations at 7.142 ns, the speed grade's bench at 6.0096 ns and the stand-in of both
+# organizations at 7.142 ns, the register port's latency at both periods, the speed grade's
+# bench at 6.0096 ns and the stand-in of both
 # organizations at that period, the flows of the derivative and of the speed grade through
 # placement with their checks, and release 1.4's flow through placement in a copy of its own
 # commit, with the spare cells' report on each placed layout and its probe. The steps run in
@@ -351,9 +378,9 @@ sim:
 ci: ci-bench ci-derivative ci-speed-grade ci-release-1-4
 
 ci-bench:
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench event-time-wrap
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench event-time-wrap reg-latency reg-latency-probe
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench event-time-wrap
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 bench event-time-wrap resets-standin resets-standin-probe
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 bench event-time-wrap reg-latency resets-standin resets-standin-probe
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench-standin
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench-standin
 

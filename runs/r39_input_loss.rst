@@ -137,3 +137,13 @@ The derivative was laid out again from the mended sources with the held port
 nets: setup +1.002 ns at slow, hold +0.140 ns, 53.41 mW, and 61.37 mW with the
 glitch estimate (7.96 mW of glitches), against release 2.1's +0.938 ns,
 +0.109 ns, 53.41 mW and 62.00 mW.
+
+The register port's latency
+---------------------------
+
+``make reg-latency`` runs the testbench's windows and search runs (seed 1) with
+a monitor beside them and fails a request over the interface page's bound of 8
+``clk_reg`` cycles, a CIR read's wait apart. On the mended RTL the worst request
+took 6 cycles at 7.142 ns (2,353 and 213 requests) and 5 at 6.0096 ns (2,347 and
+213). ``make reg-latency-probe`` failed it on a bound of 4 cycles (159 of 213
+requests over).
