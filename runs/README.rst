@@ -456,6 +456,18 @@ the workload run at the typical corner.
      - 0
      - 879,723 (speed grade)
      - 56.55 (64.53 with glitches)
+   * - `r41 <r41_release_2_2_handoff.rst>`_
+     - 37b0a2b
+     - release 2.2: three blocks with ``--release`` from a fresh clone, release
+       1.6 PASS (31), derivative PASS (30), speed grade FAIL on its four pending
+       rows only (27 passed), same DEFs as r40, own checks pass
+     - 0.149
+     - 0
+     - 0.119
+     - 0
+     - 0
+     - 879,723 (speed grade)
+     - 56.55 (64.53 with glitches)
 
 ``signoff.csv`` holds the figures of the last full sign-off run of each
 configuration, written by its ``--record`` option (``messina_pac_metal`` for
