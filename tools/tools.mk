@@ -97,3 +97,5 @@ glitch-estimate: $(WORKLOAD_VCD) | $(LOGS)
 
 # Wrap test of the event time: the RTL with the accepted-beat count forced close to 2**32
 WRAP_SIMULATE = $(CHECK_SIM) --top event_time_wrap_tb $(WRAP_FILES) $(RTL) +period_ns=$(CLK_CORE_PERIOD)
+# Saturation of the window sums, with the block's RTL built at 5 bits by the test
+SATURATION_SIMULATE = $(CHECK_SIM) --top saturation_tb $(SATURATION_FILES) $(RTL) +period_ns=$(CLK_CORE_PERIOD)
