@@ -368,7 +368,8 @@ reg-latency-probe:
 	@echo "REG-LATENCY-PROBE PASS: a bound of 4 clk_reg cycles fails"
 
 # Continuous integration runs the bench, mutants, coverage and wrap test of both memory
-# organizations at 7.142 ns, the register port's latency at both periods, the speed grade's
+# organizations at 7.142 ns, the saturation test at 5 bits at both periods with its probe, the
+# register port's latency at both periods, the speed grade's
 # bench at 6.0096 ns and the stand-in of both
 # organizations at that period, the flows of the derivative and of the speed grade through
 # placement with their checks, and release 1.4's flow through placement in a copy of its own
@@ -378,9 +379,9 @@ reg-latency-probe:
 ci: ci-bench ci-derivative ci-speed-grade ci-release-1-4
 
 ci-bench:
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench event-time-wrap reg-latency reg-latency-probe
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench event-time-wrap
-	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 bench event-time-wrap reg-latency resets-standin resets-standin-probe
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench event-time-wrap saturation saturation-probe reg-latency reg-latency-probe
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench event-time-wrap saturation
+	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_f166 bench event-time-wrap saturation reg-latency resets-standin resets-standin-probe
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN) bench-standin
 	$(MAKE) --no-print-directory BLOCK=$(DESIGN)_w32 bench-standin
 
@@ -519,6 +520,45 @@ event-time-wrap:
 	@mkdir -p $(WRAP_DIR)
 	@test -n "$(WRAP_FILES)" || { echo "WRAP FAIL: no wrap test named"; exit 1; }
 	@$(call checked_run,$(WRAP_DIR)/wrap.log,$(WRAP_SIMULATE),WRAP)
+
+# Saturation of the window sums (interface page, section "Correlation and windows"), which the
+# blocks at 3 bits do not build: the test builds the block's RTL at SAMPLE_W = 5 and ends sums
+# on +-32,767 and +-32,768 before saturation, saturates them at full scale, and turns back from
+# saturation, in I and Q. make saturation-probe puts each one-line fault of
+# tests/saturation/faults.tsv into a copy of rtl/acc_bank.sv and must see the test fail on all.
+SATURATION_FILES ?= model/pac_model_pkg.sv tests/saturation/saturation_tb.sv
+SATURATION_DIR ?= $(BUILD)/saturation
+SATURATION_FAULT_LIST := tests/saturation/faults.tsv
+SATURATION_FAULTS := $(shell grep -v '^\#' $(SATURATION_FAULT_LIST) | cut -f1)
+SATURATION_PROBE := $(PROBE_DIR)/saturation
+.PHONY: saturation saturation-probe
+
+saturation:
+	@mkdir -p $(SATURATION_DIR)
+	@$(call checked_run,$(SATURATION_DIR)/saturation.log,$(SATURATION_SIMULATE),SAT)
+
+saturation-probe:
+	@test -n "$(SATURATION_FAULTS)" || { echo "SATURATION-PROBE FAIL: no fault in $(SATURATION_FAULT_LIST)"; exit 1; }
+	@rm -rf $(SATURATION_PROBE) && mkdir -p $(SATURATION_PROBE)
+	@for fault in $(SATURATION_FAULTS); do \
+	  mkdir -p $(SATURATION_PROBE)/$$fault && \
+	  python3 tests/saturation/make_fault.py $(SATURATION_FAULT_LIST) $$fault rtl/acc_bank.sv \
+	    $(SATURATION_PROBE)/$$fault/acc_bank.sv || exit 1; \
+	done
+	@printf '%s\n' $(SATURATION_FAULTS) | xargs -P 3 -I FAULT sh -c \
+	  '$(MAKE) --no-print-directory saturation RTL="$(patsubst rtl/acc_bank.sv,$(SATURATION_PROBE)/FAULT/acc_bank.sv,$(RTL))" \
+	     SATURATION_DIR=$(SATURATION_PROBE)/FAULT > $(SATURATION_PROBE)/FAULT/probe.out 2>&1; echo $$? > $(SATURATION_PROBE)/FAULT/status'
+	@status=0; for fault in $(SATURATION_FAULTS); do \
+	  if [ "$$(cat $(SATURATION_PROBE)/$$fault/status 2>/dev/null)" = 0 ]; then \
+	    echo "SATURATION-PROBE FAIL: the test passed fault $$fault"; status=1; \
+	  elif grep -q "^SAT FAIL.*CIR lag\|^SAT FAIL.*event\|^SAT FAIL.*reads" $(SATURATION_PROBE)/$$fault/saturation.log; then \
+	    echo "saturation-probe: fault $$fault fails: $$(grep -m1 '^SAT FAIL' $(SATURATION_PROBE)/$$fault/saturation.log)"; \
+	  else \
+	    echo "SATURATION-PROBE FAIL: fault $$fault ended without a compare failure, see $(SATURATION_PROBE)/$$fault"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "SATURATION-PROBE PASS: the test fails each of $(words $(SATURATION_FAULTS)) faults"; fi; \
+	exit $$status
 
 RELEASE_1_2 := d140939476fe82dead339089b0e6f913e5c24abd
 WRAP_PROBE_RTL := $(WRAP_DIR)/release_1_2

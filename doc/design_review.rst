@@ -109,7 +109,9 @@ selected by ``+test=NAME``.
        window length register that accepts only 2 to 32 and flags a refused
        write.
      - Bench run ``search``, check R7 (``THR_SCALE`` = 255 on a large noise
-       floor, window lengths 1 and 33)
+       floor, window lengths 1 and 33); ``make saturation`` for the
+       saturation at ``SAMPLE_W`` = 5 (sums ending on ±32,768 and ±32,767, at
+       full scale, and turning back from saturation, in I and Q)
    * - R8
      - A reset carried into another domain by asynchronous assertion changed
        the accept in mid-cycle for flops of that domain that stay out of reset,

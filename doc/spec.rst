@@ -571,7 +571,12 @@ The widths follow from the largest requantized sample, 2\ :sup:`W-1` - 1, where
 At 3 and 4 bits the longest window stays below 32,767, so the saturation stage
 is left out by a generate on ``SAMPLE_W``. At 5 bits a window can saturate from
 18 symbols on, and the symmetric saturation keeps -32,768 out of the sums, so
-the magnitude stays below 65,536.
+the magnitude stays below 65,536. The blocks are built at 3 bits, so the
+testbench's runs never reach the stage. ``make saturation`` builds the RTL at 5
+bits and drives one path a lane, whose sums end on ±32,768 and on ±32,767
+exactly, saturate at full scale, or saturate and then turn back, in I and in Q
+and with both signs. It compares every CIR word, register and event of the two
+windows with the reference model.
 
 Throughput and sizing
 ---------------------
